@@ -149,7 +149,7 @@ $(eval $(call stage_key,gbdt_cluster,route,, \
   Detailed Routing,global_route,$(TOP_RESULTS)/5_route.odb))
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.key
-	$(call orfs,gbdt_cluster) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs,gbdt_cluster,$(CORES_gbdt_cluster_route)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 top-route: $(TOP_STAMPS)/route.done

@@ -2,7 +2,7 @@
 # checks.mk : the project's own sign-off checks and their bad cases
 # ============================================================================
 
-.PHONY: own-scan own-xcheck own-flat-timing own-counts signoff-own signoff-own-selftest
+.PHONY: own-scan own-xcheck own-flat-timing own-counts own-floorplan signoff-own signoff-own-selftest
 
 OWN_CHECKS            = scripts/checks
 OWN_WORK              = build/checks
@@ -33,11 +33,20 @@ own-counts:
 	openroad -no_splash -exit -python $(OWN_CHECKS)/cell_counts.py \
 	  --partition $(OWN_PARTITION_DB) --top $(OWN_TOP_DB) --revision $(OWN_REVISION)
 
+# Floorplan, pin and scan targets of both levels. The partition's
+# utilization is defined at placement, before the tree and hold repair add
+# cells, so its check reads the placed database; the top's reads the final.
+own-floorplan:
+	STAGE_DB=3_place.odb $(call orfs,gbdt_partition) run \
+	  RUN_SCRIPT=$(CURDIR)/$(OWN_CHECKS)/check_floorplan.py RUN_LOG_NAME_STEM=3_check_floorplan
+	STAGE_DB=6_final.odb $(call orfs,gbdt_cluster) run \
+	  RUN_SCRIPT=$(CURDIR)/$(OWN_CHECKS)/check_floorplan.py RUN_LOG_NAME_STEM=6_check_floorplan
+
 # Every check runs even when an earlier one fails, so that one run gives
-# all four result lines.
+# all five result lines.
 signoff-own:
 	@status=0; \
-	for check in own-scan own-xcheck own-flat-timing own-counts; do \
+	for check in own-scan own-xcheck own-flat-timing own-counts own-floorplan; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

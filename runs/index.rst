@@ -23,6 +23,7 @@ partition, LANES = 3 trial      placed        7de008a  22,699  +161 ps     0    
 partition, LANES = 3            placed        f875d92  22,702  +203.8 ps   0    -7.8 ps      0         not routed   gbdt_partition_clock_tree
 partition, routed run 1         routed        f875d92  27,058  +159.7 ps   0    +4.7 ps FF   0         0            gbdt_partition_route
 partition, routed run 2         signed off    f875d92  26,852  +161.0 ps   0    +0.2 ps FF   0         0            gbdt_partition_route
+partition, routed run 3         signed off    f875d92  27,712  +164.6 ps   0    +15.3 ps FF  0         0            gbdt_partition_route
 top, tree arcs as written       placed        f875d92  n/r     -4251.9 ps  n/a  -4390.2 ps   0         not routed   gbdt_cluster_place
 top, tree arcs set to zero      placed        f875d92  n/r     +175.0 ps   0    +22.9 ps     0         not routed   gbdt_cluster_place
 top, 101.90 x 163.08 partition  placed        f875d92  n/r     +145.5 ps   0    +1.0 ps      0         not routed   gbdt_cluster_place

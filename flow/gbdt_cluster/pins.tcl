@@ -14,7 +14,7 @@ set channel_right [expr {([$die dx] - [$partition getWidth]) / double($dbu)}]
 
 # Spine edge pins
 # The stream pins are spread evenly over the spine's edge on M6, in the order
-# of the cells they connect to, on the tracks that keep a pitch clear of the
+# of the cells they connect to, on the tracks that keep two pitches clear of the
 # M6 supply straps. Packed by the pin placer into part of the edge, their
 # hold buffers filled the column beside the border tables and could no
 # longer be legalized (DPL-0036). Placed on every track, pins under the
@@ -23,7 +23,11 @@ proc spread_pins {ports x} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set m6 [[ord::get_db_tech] findLayer M6]
-  set clearance [$m6 getPitch]
+  set clearance [expr {2 * [$m6 getPitch]}]
+  # A strap counts where it reaches within 1 um of the edge, the depth of
+  # a pin and its first wire: straps that stop short of the edge left five
+  # pins too close to them (M6 spacing after detailed routing).
+  set reach [expr {round(1.0 * $dbu)}]
 
   set straps {}
   foreach net [$block getNets] {
@@ -31,7 +35,7 @@ proc spread_pins {ports x} {
     foreach wire [$net getSWires] {
       foreach box [$wire getWires] {
         if {[$box isVia] || [$box getTechLayer] ne $m6} continue
-        if {[$box xMin] > $x || [$box xMax] < $x} continue
+        if {[$box xMin] > $x + $reach || [$box xMax] < $x - $reach} continue
         lappend straps [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
       }
     }
@@ -72,6 +76,9 @@ proc spread_pins {ports x} {
   }
   set order [lsort -integer -index 1 $order]
 
+  if {[llength $tracks] < [llength $order]} {
+    utl::error FLW 982 "[llength $order] pins but [llength $tracks] free M6 tracks on the spine edge"
+  }
   set stride [expr {double([llength $tracks] - 1) / ([llength $order] - 1)}]
   set index 0
   foreach entry $order {

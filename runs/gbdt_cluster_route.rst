@@ -5,13 +5,16 @@ Cluster top clock and route
 1 Runs
 ======
 
-The top was taken from placement to GDS with ``make top-route`` and
-``make top-final`` at NUM_CORES = 4. The partition enters as views that
-``flow/gbdt_cluster/abstract.tcl`` writes from the partition's final
-database and its extracted parasitics, one session for each of SS, TT and
-FF. The partition's own hand-off views (``make partition-views``) did not
-exist during these runs. Once they do, the top reads them in place of its
-own and every stage from synthesis is run again.
+The top was taken from synthesis to GDS with ``make top-route`` and
+``make top-final`` at NUM_CORES = 4, against the partition's hand-off views
+(Liberty at SS, TT and FF, LEF and GDS from ``make partition-views``). The
+partition was rebuilt while the top ran, so the views were copied to
+``build/gbdt_cluster/handoff`` and the runs were given that folder
+(``PARTITION_VIEWS`` and ``TOP_VIEWS`` on the command line), which keeps
+every stage on one partition. Before the hand-off views existed, the top's
+own ``abstract.tcl`` wrote views of the same kind from the partition's
+final database and its parasitics, and the earlier trials below used
+those.
 
 Every session from the tree on holds the slow and the fast corner. Setup is
 repaired with 28 ps of margin, hold with 10 ps, and clock wires are
@@ -29,8 +32,8 @@ in ps.
 ==========  =======  =======
 Corner      min      max
 ==========  =======  =======
-SS          160.2    298.0
-FF          103.5    211.1
+SS          151.5    284.6
+FF          96.3     200.1
 ==========  =======  =======
 
 A first tree was built with the partitions left on the builder's macro
@@ -63,18 +66,19 @@ placement parasitics, late arrivals at SS and early ones at FF, ps).
 
 .. code-block:: text
 
-   clk registers                             5802   408.4  436.6  472.3     214.6  230.3  257.9
-     skew                                            63.9 ps slow            43.3 ps fast
+   clk registers                             5802   389.3  430.4  460.0     207.0  227.1  245.4
+     skew                                            70.7 ps slow            38.4 ps fast
    SRAM clock pins against the clk register mean
-     u_binarizer.u_border0.u_sram/clk               365.4 ( -71.3)          195.5 ( -34.8)
-     u_id_fifo.u_id_ram.u_regfile/rclk              369.1 ( -67.6)          200.5 ( -29.8)
-   partition clocks, pin plus view insertion (298.0 ps slow, 103.5 ps fast)
-     u_partition0/clk                               439.4 (  +2.8)          191.0 ( -39.3)
-     u_partition1/clk                               438.6 (  +1.9)          190.2 ( -40.1)
+     u_binarizer.u_border0.u_sram/clk               351.5 ( -78.9)          189.8 ( -37.2)
+     u_id_fifo.u_id_ram.u_regfile/rclk              348.9 ( -81.5)          188.3 ( -38.8)
+   partition clocks, pin plus view insertion (284.6 ps slow, 96.3 ps fast)
+     u_partition0/clk                               425.2 (  -5.2)          183.3 ( -43.7)
+     u_partition1/clk                               424.4 (  -6.0)          182.6 ( -44.5)
 
-The trials compare as follows. The first two rows used the partition views
-of earlier partition runs, and the third the view of the partition's final
-database before its last back-end change (327.8 ps at SS).
+The trials compare as follows. Each used the partition as it stood then,
+so the partition's insertion delay differs from row to row (466 ps at SS
+for the second, 328 ps for the third, 298 ps for the fourth and 285 ps for
+the last).
 
 ====================================  ==========  =========  ==============  ============
 Tree                                  Mean (SS)   Skew (SS)  Hold endpoints  Hold buffers
@@ -83,6 +87,7 @@ builder's macro tree, placed view     1762 ps     not read   not read        sto
 builder's macro tree, tree view       760 ps      92 ps      5,920           4,805, stopped
 registers alone, trunk of 9 buffers   532 ps      75 ps      3,788           4,076
 registers alone, trunk of 4 buffers   437 ps      64 ps      3,959           5,918
+registers alone, trunk of 3 buffers   430 ps      71 ps      4,196           6,430
 ====================================  ==========  =========  ==============  ============
 
 The placed view of the first row has no tree inside the partition, so its
@@ -90,11 +95,11 @@ clock pin loads the net with about 1.6 pF and the builder delayed every top
 register to match it. Views are therefore written from the partition's
 tree or final database once those exist.
 
-At FF the partitions' clocks lie about 40 ps ahead of the top's register
+At FF the partitions' clocks lie about 44 ps ahead of the top's register
 mean, because their tree scales less between the corners than the top's.
 This falls on the hold side of paths from the partitions into the top,
-which the repair covers. After the tree the flow read +53.5 ps of setup and
-+9.5 ps of hold.
+which the repair covers. After the tree the flow read +29.0 ps of setup and
++2.1 ps of hold.
 
 3 Flow constraints
 ==================
@@ -172,15 +177,41 @@ iterations.
 =========
 
 With the west pins spread, global routing had no overflow and read +29.3 ps
-of setup at SS and +1.95 ps of hold at FF, after 4,076 hold buffers at the
-tree and 1,120 more after global routing. Detailed routing of that database
-had not finished when this record was last written, so the top has no
-routed database, GDS or sign-off run yet.
+of setup at SS and +1.95 ps of hold at FF. Detailed routing on 8 threads
+then ended after 12 iterations with 6 markers, 5 of them M6 spacing
+between stream pins and straps:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:s_axis_tuser[29] net:VSS
+           bbox = (0.0000, 167.7120) - (0.1310, 167.7690) on Layer M6
+
+Those straps stop short of the die edge, so the pin script, which looked
+only at straps covering the edge itself, took them for absent.
+``pins.tcl`` now keeps two M6 pitches from any strap that reaches within
+1 um of the edge. The sixth marker was M4 spacing beside a partition
+obstruction at (55.33, 202.18).
+
+The top was then rebuilt with that change from a clean checkout of commit
+8f889a7, on the views of a partition rebuilt in the same checkout. Its
+tree took 6,142 hold buffers and global routing 1,024 more; detailed
+routing ended with no violations. The flow's final report reads:
+
+.. code-block:: text
+
+   func   setup WNS     41.4 ps  TNS        0.0 ps  hold WNS     -4.5 ps (propagated clocks)
+     slow    setup WNS     41.4 ps  TNS        0.0 ps  hold WNS      2.2 ps  hold TNS        0.0 ps
+     fast    setup WNS    242.3 ps  TNS        0.0 ps  hold WNS     -4.5 ps  hold TNS      -17.4 ps
+
+with 27,344 standard cells (2.8% SLVT). The sign-off run on this database
+had not ended when this record was last written.
 
 6 Open items
 ============
 
-- Detailed routing, fill, GDS and the full sign-off run of the top.
+- The full sign-off run of the top and the misses it lists.
+- Hold at FF, -4.5 ps in the flow's report.
 - IR drop at the top, fed at the bump grid of ``make top-bumps``.
-- The 5,196 hold buffers, which a tree balanced more closely against the
+- The 7,166 hold buffers, which a tree balanced more closely against the
   partitions' fast-corner insertion could reduce.

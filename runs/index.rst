@@ -29,7 +29,14 @@ top, tree arcs set to zero      placed        f875d92  n/r     +175.0 ps   0    
 top, 101.90 x 163.08 partition  placed        f875d92  n/r     +145.5 ps   0    +1.0 ps      0         not routed   gbdt_cluster_place
 top, 96.88 x 155.25 partition   placed        f875d92  19,164  +182.0 ps   0    +12.4 ps     0         not routed   gbdt_cluster_place
 top, tree and global route      global route  f875d92  n/r     +29.3 ps    n/r  +1.95 ps FF  0         not routed   gbdt_cluster_route
+top, routed trial               routed        f875d92  n/r     n/r         n/r  n/r          0         6            gbdt_cluster_route
+partition, clean rebuild        routed        f875d92  27,432  +181.5 ps   0    +17.0 ps FF  0         0            gbdt_partition_route
+top, clean rebuild              routed        f875d92  27,344  +41.4 ps    0    -4.5 ps FF   0         0            gbdt_cluster_route
 ==============================  ============  =======  ======  ==========  ===  ===========  ========  ===========  =========================
+
+The clean rebuilds ran from a fresh checkout of commit 8f889a7. Their cell
+counts are standard cells without taps and fill; the top's figures are the
+flow's final report, not sign-off's.
 
 The area of each level is given in its record. The partition's outline is
 96.88 x 155.25 um at ``LANES`` = 3 (47.8% utilization by the specification's

@@ -18,53 +18,73 @@ monitor keep-out (red) and its M7 corridor to the south edge (orange).
 
 ## Status
 
-The design as a whole is **not signed off**. The partition `gbdt_partition`
-gives **SIGNOFF PASS** at 1.067 GHz (`signoff run
-signoff/gbdt_partition.toml`, third routed run, recorded in
-runs/gbdt_partition_route.rst and runs/signoff.csv at commit f8affaa). The
-top `gbdt_cluster` has its clock tree and a global route without overflow,
-but its detailed route, GDS and full `signoff run` are not done, so the
-cluster is not signed off and the project's own checks that read both
-levels (scan flush of the final netlists, flat timing, cell count) have not
-run on final data. The timing ECO to 1.100 GHz has not started. RTL freeze
-has not been declared.
+The design is **not signed off**. Every figure below comes from a rebuild
+of both levels from a clean checkout of commit 8f889a7 (`make
+partition-final partition-views`, then `make top-final`, at the thread
+counts that `flow/common/orfs.mk` pins), unless its row says otherwise.
 
-The table gives each target against its measured figure, with the run and
-commit that produced it.
+- Partition `gbdt_partition`: `signoff run signoff/gbdt_partition.toml`
+  on the rebuild gives **SIGNOFF FAIL** on one item, IR drop on VDD of
+  0.638% against 0.6% (listed in signoff/pending). Every other check
+  passes: setup +181.5 ps SS, hold +17.0 ps FF, DRC, LVS and routing clean.
+  An earlier partition database gave SIGNOFF PASS (third routed run,
+  f8affaa), but its stages before the clock tree had been placed with
+  only the slow corner loaded, before the corner list was set, and the
+  stage keys did not see that change (the keys hash the settings by
+  section, and the corner list stands under the clock-tree section). That
+  pass therefore does not stand for the committed settings.
+- Top `gbdt_cluster`: routed on the rebuilt partition's views with no
+  router violations, GDS merged. The flow's final report reads setup +41.4
+  ps at SS and hold -4.5 ps at FF (TNS -17.4 ps). `signoff run
+  signoff/gbdt_cluster.toml` on this database had not finished when this
+  was written, so the top's misses are not yet listed.
+- `make signoff` as one command, the project's own checks on final data
+  (scan flush, flat timing, cell count, floorplan), the timing ECO to 1.100
+  GHz and RTL freeze have not run or been declared.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock, base, partition | 0.937 ns at SS, 5% OCV | setup WNS +164.6 ps SS, hold WNS +15.3 ps FF, routed and extracted | partition sign-off, run 3 (f8affaa) |
-| Core clock, base, top | 0.937 ns at SS, 5% OCV | setup +29.3 ps SS, hold +1.95 ps FF at global route | `make top-global-route` (0cf56c4) |
+| Core clock, base, partition | 0.937 ns at SS, 5% OCV | setup +181.5 ps SS, hold +17.0 ps FF, routed and extracted | partition sign-off on the rebuild (8f889a7) |
+| Core clock, base, top | 0.937 ns at SS, 5% OCV | setup +41.4 ps SS, hold -4.5 ps FF (flow's final report, not sign-off) | `make top-final` on the rebuild (8f889a7) |
 | Core clock, ECO | 0.909 ns | not run | |
 | Batch time, one partition | at most 160 cycles | 129 (workload), 128 to 129 over all runs | `signoff run --only bench` at both levels (116b111) |
 | One-bank worst case | at most 256 cycles (port interface 3.5) | 239 | testbench run test=zeros (116b111) |
-| Cells as placed, all levels | about 108,000 | 109,972 at placement (4 x 22,702 + 19,164); the routed partition has 27,712 after its clock tree and hold buffers | `make own-counts` (bca8d84); partition sign-off run 3 (f8affaa) |
-| SLVT share | at most 25% base, 28% ECO | partition 6.0% routed, top 3.7% placed | partition sign-off run 3; `make own-counts` (bca8d84) |
-| Partition utilization | 48% at placement | 47.8% placed, 55.6% routed | `make top-check-floorplan` (c033dfa); partition run 3 |
+| Cells, all levels | about 108,000 | 137,072 routed (4 x 27,432 + 27,344, standard cells without taps and fill), of which the top's hold buffers are 7,166 | flow cell counts on the rebuild (8f889a7) |
+| SLVT share | at most 25% base, 28% ECO | partition 6.0%, top 2.8%, routed | flow cell counts on the rebuild (8f889a7) |
+| Partition utilization | 48% at placement | 47.8% placed | `make top-check-floorplan` (c033dfa) |
 | Channels between partitions | at most 10 um | 9.93 um | `make top-check-floorplan` (c033dfa) |
-| Static IR drop, partition | 0.6% | 0.55% | partition sign-off run 3 |
+| Static IR drop, partition | 0.6% | 0.638% VDD, 0.555% VSS (VDD fails) | partition sign-off on the rebuild (8f889a7) |
 | Static IR drop, top | 2.4% | not run | |
-| Partition DRC, LVS, routing | clean | clean (no router or DRC violations, LVS pass) | partition sign-off run 3 |
+| Partition DRC, LVS, routing | clean | clean | partition sign-off on the rebuild (8f889a7) |
+| Top routing | no violations | 0 after detailed routing | `make top-final` on the rebuild (8f889a7) |
 | Coverage | 90% lines and branches | cluster 99.2% lines, 98.7% branches; partition 100% lines, 99.2% branches | `signoff run --only bench,coverage,mutants` at both levels (116b111) |
 | Mutants | 85% all, 70% control | cluster 30 of 30 and 19 of 20; partition 29 of 30 and 17 of 20 | same runs (116b111) |
 
-Open items, besides the unfinished top:
+Open items:
 
+- The top's full `signoff run`, IR drop at the bump grid, and every miss
+  it lists.
+- The partition's VDD drop at the macro-clock buffer beside the descriptor
+  table (0.638%).
+- The top's hold: -4.5 ps at FF in the flow's report, after 6,142 hold
+  buffers at the tree and 1,024 after global routing. The partitions'
+  clocks arrive about 44 ps ahead of the top's registers at FF; a tree
+  balanced closer to them would need fewer buffers. The cell count lies
+  27% above the 108,000 estimate for that reason and because of the
+  partitions' own hold buffers.
+- The stage keys hash the ORFS settings by section title, and settings
+  that every stage reads (the corner list) stand under one section, so a
+  change there does not redo the earlier stages. Rebuilds from a clean
+  checkout are unaffected.
+- Mirrored (east) partitions' M3 pins lie half a pitch off the top's
+  tracks; the top gives each its own track (runs/gbdt_cluster_route.rst).
+  Putting every partition pin on M5 would remove the cause.
 - The monitor in the spine's keep-out has no known pin list. The floorplan
   keeps the M8 and M9 grid over the keep-out and a 3 um M7 corridor from it
   to the south edge, but the cluster has no monitor ports yet.
-- Flat timing of the whole cluster, which reads hold inside a block a few
-  picoseconds worse than the partition's own +15.3 ps, has not run on
-  routed data. The partition holds 4,364 hold buffers (16% of its cells).
-- The top needed 4,076 hold buffers after its clock tree and 1,120 more
-  after global route (commit 0cf56c4, runs/gbdt_cluster_route.rst), so the
-  cell count as routed will lie well above the 108,000 estimate.
 - A model whose every read falls on one bank takes up to 256 cycles per
   batch; the 160-cycle bound holds for the stated workloads (port interface,
   section 3.5).
-- The IR drop has not been judged with power at 1.100 GHz, and the paths
-  that miss 0.909 ns in the base have not been listed.
 
 `LANES` is 3: the trial synthesis placed 22,699 cells per partition at three
 lanes and 27,509 at four, and three lies nearest the 24,000 estimate

@@ -72,3 +72,8 @@ macro_mw.fakeregfile_64x64 = 1.0
 [[goal]]
 figure = "bench_batch_cycles"
 max    = 160
+
+# outline at RTL freeze, from the 48% partition utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 83539

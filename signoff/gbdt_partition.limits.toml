@@ -38,3 +38,8 @@ macro_mw.fakeram7_128x64 = 1.0
 [[goal]]
 figure = "bench_batch_cycles"
 max    = 160
+
+# outline at RTL freeze, from the 48% partition utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 15041

@@ -61,9 +61,13 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # ID FIFO register file
 # The register file is 8.4 um wide, so the spine's M5 straps cross it once a
 # rail, and its 1 mW came up through a single via column. It gets its own M5
-# straps.
+# straps, and M7 straps of both rails, since the spine's M7 pair straddles
+# its west edge and left VDD to run up to 8 um along M6.
 define_pdn_grid -name regfile -macro -cells {fakeregfile_64x64} \
   -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe  -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe  -grid regfile -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe  -grid regfile -layer M7 -width 0.544 -spacing 0.706 -pitch 2.5  -offset 0.3
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6}
+add_pdn_connect -grid regfile -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid regfile -layers {M7 M8}

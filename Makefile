@@ -76,7 +76,9 @@ partition-place: $(PARTITION_STAMPS)/place.done partition-report
 
 $(eval $(call stage_key,gbdt_partition,cts, \
   flow/common/detach_macro_clocks.tcl flow/common/clock_taps.tcl \
-  flow/common/cts_done.tcl flow/common/set_rc.tcl constraints/gbdt_partition.sdc, \
+  flow/common/cts_done.tcl flow/common/set_rc.tcl constraints/gbdt_partition.sdc \
+  scripts/scan/order_chains_by_leaf.tcl flow/common/relocate_clock_buffers.tcl \
+  flow/common/feed_clock_cells.tcl flow/common/balance_gates.tcl, \
   place,$(PARTITION_RESULTS)/4_cts.odb))
 
 $(PARTITION_STAMPS)/cts.done: $(PARTITION_STAMPS)/cts.key

@@ -69,13 +69,24 @@ proc distance {iterm inst} {
   return [expr {($dx + $dy) / double($::dbu)}]
 }
 
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+
 # Register-tree net for a pin that should see the clock at target ps: the
-# closest arrival, and of those within 5 ps of it the nearest driver
+# closest arrival, and of those within 5 ps of it the nearest driver. A net
+# already at the design's fanout limit takes no further tap, since sign-off
+# counts a tap as one more load on that leaf.
 proc best_tap {iterm target} {
   set ranked {}
   foreach net $::tree_nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
+    if {[load_count $net] >= $::tap_fanout_limit} continue
     set error [expr {abs([late_arrival $driver] - $target)}]
     lappend ranked [list $error [distance $iterm [$driver getInst]] $net]
   }
@@ -84,6 +95,9 @@ proc best_tap {iterm target} {
   set close [lmap entry $ranked {expr {[lindex $entry 0] <= $bound ? $entry : [continue]}}]
   return [lindex [lsort -real -index 1 $close] 0 2]
 }
+
+# The constraints' set_max_fanout at both levels
+set ::tap_fanout_limit 32
 
 estimate_parasitics -placement
 

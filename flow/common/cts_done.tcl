@@ -2,6 +2,8 @@
 # cts_done.tcl : clock taps, propagated constraints and repair after CTS
 # ============================================================================
 
+source [file join [file dirname [info script]] ../../scripts/scan/order_chains_by_leaf.tcl]
+
 # The SDC drives the clock port with a BUFx2, which took the wire to the
 # tree's two roots to 224 ps of slew against the 200 ps limit. A buffer at
 # the pin takes that wire.
@@ -12,8 +14,10 @@ set core_south [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 insert_buffer -net clk -buffer_cell BUFx6f_ASAP7_75t_L -buffer_name clkbuf_port \
   -net_name clk_port -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {$core_south + 0.5}]]
 
+source [file join [file dirname [info script]] relocate_clock_buffers.tcl]
 source [file join [file dirname [info script]] feed_clock_cells.tcl]
 source [file join [file dirname [info script]] clock_taps.tcl]
+source [file join [file dirname [info script]] balance_gates.tcl]
 
 # Scan stitching joins each scan_out port straight to the last flop of its
 # chain, whose output also feeds logic. Every output port that is not

@@ -88,6 +88,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION_VIEWS)/gbd
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/common/set_rc.tcl
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
+# Left to itself the builder chose clusters of 30 and still gave one leaf 33
+# loads, over the fanout limit of 32.
+export CTS_CLUSTER_SIZE = 24
+
 # The tree is built for the registers alone. The SRAMs are then tapped from
 # it, and the partitions are clocked ahead of a delay in its trunk that
 # balances them with the insertion delay of their view.
@@ -106,7 +110,7 @@ export HOLD_SLACK_MARGIN      = 15
 # Global routing
 # ============================================================================
 
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/partition_tracks.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_start.tcl
 
 # The repair after global routing aims 20% inside the slew limit. Without a
 # margin, 141 pins broke the limit at SS once the routed wires were

@@ -2,7 +2,10 @@
 # cts_done.tcl : clock taps, partition clock and trunk delay after CTS
 # ============================================================================
 
+source $::env(PROJECT_DIR)/scripts/scan/order_chains_by_leaf.tcl
+source $::env(PROJECT_DIR)/flow/common/relocate_clock_buffers.tcl
 source $::env(PROJECT_DIR)/flow/common/clock_taps.tcl
+source $::env(PROJECT_DIR)/flow/common/balance_gates.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -127,6 +130,11 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
+
+# The HB delay cells, which the platform's *xp* pattern bars, are freed for
+# this repair as in the partition. With BUFx2 alone it took about two
+# buffers for each hold endpoint.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 
 # The gated branches leave about 120 ps of skew at SS, so the scan inputs
 # need more hold buffers than the default share of a fifth of the cells.

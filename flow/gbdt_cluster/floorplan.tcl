@@ -34,10 +34,6 @@ foreach {name x y orient} [list \
 }
 
 # Partition pins on top tracks
-# An M3 pin of a mirrored copy lands half a pitch off the M3 tracks whenever
-# the M5 pins are on theirs, so only M5 pins must be on track. The others are
-# counted, and the router reaches them from M4.
-set off_track {}
 foreach inst [$block getInsts] {
   if { [$inst getMaster] != $partition } {
     continue
@@ -59,15 +55,9 @@ foreach inst [$block getInsts] {
       if { [lsearch -sorted -integer $tracks $centre] >= 0 } {
         continue
       }
-      if { [$layer getName] == "M5" } {
-        utl::error FLW 972 "[$inst getName]/[[$iterm getMTerm] getName] is off the M5 tracks"
-      }
-      dict lappend off_track [$layer getName] [$inst getName]/[[$iterm getMTerm] getName]
+      utl::error FLW 972 "[$inst getName]/[[$iterm getMTerm] getName] is off the [$layer getName] tracks"
     }
   }
-}
-dict for {layer pins} $off_track {
-  utl::warn FLW 976 "[llength $pins] partition pins off the $layer tracks"
 }
 
 # Border tables

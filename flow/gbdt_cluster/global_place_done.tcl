@@ -36,5 +36,63 @@ foreach port [$block getBTerms] {
   utl::info FLW 990 "buffer added at [$port getName]"
 }
 
+# Scan-out repeaters
+# Chains 0 to 31 leave the partitions at their spine-edge pins and run to
+# the scan-out ports at the south end of the channel, 200 to 310 um. On the
+# routed top, without repeaters, the wires gave slew = k L^2 with k about
+# 0.011 ps/um2 at SS from sign-off's extraction (419 ps over 193 um). A
+# repeater every 75 um keeps each wire near 60 ps, well inside the 200 ps
+# limit with its 20% margin, whatever detour the router takes. They are
+# placed along the path that the router must take, across the spine to the
+# channel and down the channel, and legalized by the later placement steps.
+set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set repeater_spacing 75.0
+set dbu [$block getDbUnitsPerMicron]
+set channel_x [expr {([$block getDieArea] xMax) / 2.0 / $dbu}]
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "gbdt_partition"} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match {scan_out*} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set pin_x [expr {$pin_x / double($dbu)}]
+    set pin_y [expr {$pin_y / double($dbu)}]
+
+    # Path corners: pin, channel at the pin's edge, channel at the south edge
+    set across [expr {abs($channel_x - $pin_x)}]
+    set length [expr {$across + $pin_y}]
+    set loads [lmap load [$net getITerms] {expr {$load eq $iterm ? [continue] : $load}}]
+    set loads [concat $loads [$net getBTerms]]
+    set head $net
+    for {set distance $repeater_spacing} {$distance < $length - $repeater_spacing / 2} \
+        {set distance [expr {$distance + $repeater_spacing}]} {
+      if {$distance < $across} {
+        set x [expr {$pin_x + ($channel_x > $pin_x ? $distance : -$distance)}]
+        set y $pin_y
+      } else {
+        set x $channel_x
+        set y [expr {$pin_y - ($distance - $across)}]
+      }
+      set name scan_out_repeater_$repeaters
+      set buffer [odb::dbInst_create $block $repeater_master $name]
+      set next [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm A] connect $head
+      [$buffer findITerm Y] connect $next
+      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      set head $next
+      incr repeaters
+    }
+    if {$head eq $net} continue
+    foreach load $loads {
+      $load disconnect
+      $load connect $head
+    }
+  }
+}
+utl::info FLW 992 "$repeaters scan-out repeaters placed every $repeater_spacing um"
+
 # Buffers from timing-driven placement come without supply connections
 global_connect

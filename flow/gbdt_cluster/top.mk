@@ -120,7 +120,8 @@ top-place: $(TOP_STAMPS)/place.done top-check-floorplan check-floorplan-selftest
 # ============================================================================
 
 $(eval $(call stage_key,gbdt_cluster,cts, \
-  flow/gbdt_cluster/detach_clocks.tcl flow/common/clock_taps.tcl \
+  flow/gbdt_cluster/detach_clocks.tcl flow/common/clock_taps.tcl flow/common/balance_gates.tcl \
+  flow/common/relocate_clock_buffers.tcl scripts/scan/order_chains_by_leaf.tcl \
   flow/gbdt_cluster/cts_done.tcl flow/common/set_rc.tcl $(wildcard $(TOP_VIEWS)/gbdt_partition_*.lib), \
   place,$(TOP_RESULTS)/4_cts.odb))
 
@@ -137,7 +138,7 @@ top-cts: $(TOP_STAMPS)/cts.done
 # ============================================================================
 
 $(eval $(call stage_key,gbdt_cluster,global_route, \
-  flow/gbdt_cluster/partition_tracks.tcl, \
+  flow/gbdt_cluster/global_route_start.tcl, \
   cts,$(TOP_RESULTS)/5_1_grt.odb))
 
 $(TOP_STAMPS)/global_route.done: $(TOP_STAMPS)/global_route.key

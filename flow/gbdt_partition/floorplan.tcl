@@ -91,9 +91,10 @@ utl::info FLW 922 [format "leaf bank channels %.2f um, bank row from y = %.2f um
 # Pin group
 # ============================================================================
 
-# Pins go on M5 every fourth track and on M3 every sixth track, about one
-# on each layer every 0.2 um, taken in order of distance from the east end
-# of the south edge. The order runs from the clock and the broadcast controls
+# Pins go on M5 every third track, one every 0.144 um, taken in order of
+# distance from the east end of the south edge. M5 alone keeps every pin on
+# the top's tracks in the mirrored copies, whose M3 pins landed half a pitch
+# off them. The order runs from the clock and the broadcast controls
 # at the east end, through the vector bits, to the results and scan.
 set pin_order {clk rst_n bcast_valid bcast_close bcast_kind* bcast_slot* bcast_addr*
                bcast_data* result_credit result_valid result_last result_lane*
@@ -121,8 +122,7 @@ set die_south [microns [$die yMin]]
 set east_start [expr {[microns [$die xMax]] - 1.0}]
 set pin_depth 0.288
 set layers {
-  M5 {offset 0.012 pitch 0.192 width 0.024}
-  M3 {offset 0.009 pitch 0.216 width 0.018}
+  M5 {offset 0.012 pitch 0.144 width 0.024}
 }
 
 set positions {}

@@ -12,6 +12,8 @@ OWN_PARTITION_SIGNOFF ?= build/signoff/gbdt_partition
 OWN_TOP_SIGNOFF       ?= build/signoff/gbdt_cluster
 OWN_PARTITION_DB      ?= build/gbdt_partition/results/6_final.odb
 OWN_TOP_DB            ?= build/gbdt_cluster/results/6_final.odb
+OWN_PARTITION_PLACED  ?= build/gbdt_partition/results/3_place.odb
+OWN_TOP_PLACED        ?= build/gbdt_cluster/results/3_place.odb
 
 # ============================================================================
 # Checks
@@ -29,9 +31,12 @@ own-flat-timing:
 	$(OWN_PYTHON) $(OWN_CHECKS)/flat_timing.py --work $(OWN_WORK)/flat \
 	  --top-dir $(OWN_TOP_SIGNOFF) --partition-dir $(OWN_PARTITION_SIGNOFF)
 
+# Cells are counted as placed, before the tree and hold repair. The routed
+# counts, with clock cells and hold buffers, are reported beside them.
 own-counts:
 	openroad -no_splash -exit -python $(OWN_CHECKS)/cell_counts.py \
-	  --partition $(OWN_PARTITION_DB) --top $(OWN_TOP_DB) --revision $(OWN_REVISION)
+	  --partition $(OWN_PARTITION_DB) --top $(OWN_TOP_DB) \
+	  --partition-placed $(OWN_PARTITION_PLACED) --top-placed $(OWN_TOP_PLACED) --revision $(OWN_REVISION)
 
 # Floorplan, pin and scan targets of both levels. The partition's
 # utilization is defined at placement, before the tree and hold repair add

@@ -87,6 +87,7 @@ def inputs(work):
         results = os.path.join(ROOT, f"build/{block}/results")
         database = os.path.join(results, "6_final.odb")
         found[f"{level}_odb"] = database if os.path.exists(database) else os.path.join(results, "3_place.odb")
+        found[f"{level}_placed_odb"] = os.path.join(results, "3_place.odb")
     return found
 
 
@@ -114,9 +115,11 @@ def flat(found, top=None, partition_dir=None, extra="", work=""):
     return command
 
 
-def counts(found, partition=None, revision="base"):
+def counts(found, partition=None, partition_placed=None, revision="base"):
     return OPENROAD + [f"{CHECKS}/cell_counts.py", "--partition", partition or found["partition_odb"],
-                       "--top", found["top_odb"], "--revision", revision]
+                       "--top", found["top_odb"],
+                       "--partition-placed", partition_placed or found["partition_placed_odb"],
+                       "--top-placed", found["top_placed_odb"], "--revision", revision]
 
 
 def netlist_fault(fault, level):
@@ -140,10 +143,10 @@ def spef_fault(fault):
     return make
 
 
-def database_fault(fault):
+def database_fault(fault, source="partition_odb"):
     def make(found, work):
         output = os.path.join(work, f"{fault}.odb")
-        return OPENROAD + [f"{CASES}/count_faults.py", fault, found["partition_odb"], output], output
+        return OPENROAD + [f"{CASES}/count_faults.py", fault, found[source], output], output
     return make
 
 
@@ -180,8 +183,8 @@ def cases():
         ("count_slvt_eco", "counts eco", database_fault("count_slvt_eco"),
          lambda found, made, work: counts(found, partition=made, revision="eco"),
          "of partition cells over 28%"),
-        ("count_removed", "counts", database_fault("count_removed"),
-         lambda found, made, work: counts(found, partition=made), "cells under"),
+        ("count_removed", "counts", database_fault("count_removed", "partition_placed_odb"),
+         lambda found, made, work: counts(found, partition_placed=made), "placed cells under"),
     ]
 
 

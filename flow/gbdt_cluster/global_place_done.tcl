@@ -48,7 +48,7 @@ foreach port [$block getBTerms] {
 set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set repeater_spacing 75.0
 set dbu [$block getDbUnitsPerMicron]
-set channel_x [expr {([$block getDieArea] xMax) / 2.0 / $dbu}]
+set channel_x [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
 set repeaters 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "gbdt_partition"} continue

@@ -1,0 +1,15 @@
+# ============================================================================
+# gbdt_cluster_eco_func.sdc : cluster constraints in functional mode, ECO
+# ============================================================================
+
+set ::sdc_mode func
+source [file join [file dirname [info script]] gbdt_cluster.sdc]
+
+# ECO clock
+# The clock is defined again at 909 ps. A redefinition keeps its
+# uncertainty and the port delays, which are the same in both revisions.
+# The bounds that the base takes from the clk period follow it.
+create_clock -name clk -period 909 [get_ports clk]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 909
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 909
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 909

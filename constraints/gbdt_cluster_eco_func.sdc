@@ -2,8 +2,7 @@
 # gbdt_cluster_eco_func.sdc : cluster constraints in functional mode, ECO
 # ============================================================================
 
-set ::sdc_mode func
-source [file join [file dirname [info script]] gbdt_cluster.sdc]
+source [file join [file dirname [info script]] gbdt_cluster_func.sdc]
 
 # ECO clock
 # The clock is defined again at 909 ps. A redefinition keeps its

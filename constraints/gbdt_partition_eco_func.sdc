@@ -2,8 +2,7 @@
 # gbdt_partition_eco_func.sdc : partition constraints in functional mode, ECO
 # ============================================================================
 
-set ::sdc_mode func
-source [file join [file dirname [info script]] gbdt_partition.sdc]
+source [file join [file dirname [info script]] gbdt_partition_func.sdc]
 
 # ECO clock
 # The clock is defined again at 909 ps. A redefinition keeps its

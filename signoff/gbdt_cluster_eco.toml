@@ -32,7 +32,7 @@ sdc  = ["constraints/gbdt_cluster_shift.sdc"]
 # Power, and with it the drop, is taken from the workload run at the ECO
 # clock.
 [power]
-workload = "test=workload +seed=1 +period_ns=0.909"
+workload = "test=workload,seed=1 +period_ns=0.909"
 
 # The ECO round changes sizes, thresholds and buffers on the routed base.
 [frozen]

@@ -2,7 +2,7 @@
 # checks.mk : the project's own sign-off checks and their bad cases
 # ============================================================================
 
-.PHONY: own-scan own-xcheck own-flat-timing own-counts own-floorplan signoff-own signoff-own-selftest
+.PHONY: own-scan own-isolation own-xcheck own-flat-timing own-counts own-floorplan signoff-own signoff-own-selftest
 
 OWN_CHECKS            = scripts/checks
 OWN_WORK              = build/checks
@@ -14,6 +14,8 @@ OWN_PARTITION_DB      ?= build/gbdt_partition/results/6_final.odb
 OWN_TOP_DB            ?= build/gbdt_cluster/results/6_final.odb
 OWN_PARTITION_PLACED  ?= build/gbdt_partition/results/3_place.odb
 OWN_TOP_PLACED        ?= build/gbdt_cluster/results/3_place.odb
+OWN_PARTITION_NETLIST ?= build/gbdt_partition/results/6_final.v
+OWN_TOP_NETLIST       ?= build/gbdt_cluster/results/6_final.v
 
 # ============================================================================
 # Checks
@@ -23,6 +25,12 @@ OWN_TOP_PLACED        ?= build/gbdt_cluster/results/3_place.odb
 own-scan:
 	$(OWN_PYTHON) $(OWN_CHECKS)/scan_flush.py --work $(OWN_WORK)/scan \
 	  --partition $(OWN_PARTITION_SIGNOFF)/layout/final.v --top $(OWN_TOP_SIGNOFF)/layout/final.v
+
+# Func-mode proof behind the scan inputs' multicycle path, on the
+# partition and on the cluster flat with its partitions.
+own-isolation:
+	$(OWN_PYTHON) $(OWN_CHECKS)/scan_isolation.py --work $(OWN_WORK)/isolation \
+	  --partition $(OWN_PARTITION_NETLIST) --top $(OWN_TOP_NETLIST)
 
 own-xcheck:
 	$(OWN_PYTHON) $(OWN_CHECKS)/xcheck.py --work $(OWN_WORK)/xcheck
@@ -48,10 +56,10 @@ own-floorplan:
 	  RUN_SCRIPT=$(CURDIR)/$(OWN_CHECKS)/check_floorplan.py RUN_LOG_NAME_STEM=6_check_floorplan
 
 # Every check runs even when an earlier one fails, so that one run gives
-# all five result lines.
+# all six result lines.
 signoff-own:
 	@status=0; \
-	for check in own-scan own-xcheck own-flat-timing own-counts own-floorplan; do \
+	for check in own-scan own-isolation own-xcheck own-flat-timing own-counts own-floorplan; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

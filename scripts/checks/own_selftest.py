@@ -103,6 +103,11 @@ def scan(found, partition=None, top=None, cluster=False, work=""):
     return command
 
 
+def isolation(partition=None, work=""):
+    return [PYTHON, f"{CHECKS}/scan_isolation.py", "--work", work,
+            "--partition", partition or os.path.join(ROOT, "build/gbdt_partition/results/6_final.v")]
+
+
 def flat(found, top=None, partition_dir=None, extra="", work=""):
     command = [PYTHON, f"{CHECKS}/flat_timing.py", "--work", work,
                "--top-dir", found["top_signoff"], "--partition-dir", partition_dir or found["partition_signoff"],
@@ -126,6 +131,15 @@ def netlist_fault(fault, level):
     def make(found, work):
         output = os.path.join(work, f"{fault}.v")
         return [PYTHON, f"{CASES}/scan_faults.py", fault, found[f"{level}_netlist"], output], output
+    return make
+
+
+# The proof reads the flow's routed netlist, so its fault starts there.
+def routed_fault(fault):
+    def make(found, work):
+        output = os.path.join(work, f"{fault}.v")
+        source = os.path.join(ROOT, "build/gbdt_partition/results/6_final.v")
+        return [PYTHON, f"{CASES}/scan_faults.py", fault, source, output], output
     return make
 
 
@@ -162,6 +176,9 @@ def cases():
          lambda found, made, work: scan(found, top=made, cluster=True, work=work), "chains do not flush"),
         ("scan_mixed_clock", "scan cluster", netlist_fault("scan_mixed_clock", "top"),
          lambda found, made, work: scan(found, top=made, cluster=True, work=work), "not clk alone"),
+        ("isolation_captured", "isolation", routed_fault("scan_input_captured"),
+         lambda found, made, work: isolation(partition=made, work=work),
+         "a scan input reaches state in func mode"),
         ("xcheck_score_valid", "xcheck", rtl_fault("xcheck_score_valid"),
          lambda found, made, work: [PYTHON, f"{CHECKS}/xcheck.py", "--rtl", made, "--work", work],
          "unknown m_axis_tvalid"),
@@ -192,6 +209,7 @@ def baselines(found, work):
     return {
         "scan partition": lambda: scan(found, work=os.path.join(work, "scan_partition")),
         "scan cluster":   lambda: scan(found, cluster=True, work=os.path.join(work, "scan_cluster")),
+        "isolation":      lambda: isolation(work=os.path.join(work, "isolation")),
         "xcheck":         lambda: [PYTHON, f"{CHECKS}/xcheck.py", "--work", os.path.join(work, "xcheck")],
         "flat":           lambda: flat(found, work=os.path.join(work, "flat")),
         "counts":         lambda: counts(found),

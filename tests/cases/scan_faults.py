@@ -52,8 +52,21 @@ def partition_unclocked(text):
     return reconnect(text, found[0], "clk", "")
 
 
+# The 300th scan flop captures the buffered scan_in[0] on its data input,
+# so the scan input reaches its state with scan_en low.
+def scan_input_captured(text):
+    found = [match for match in INSTANCE.finditer(text) if re.search(r"\.A\(scan_in\[0\]\)", match.group(3))]
+    if len(found) != 1:
+        raise ValueError("scan_in[0] does not drive one buffer")
+    output = re.search(r"\.Y\(([^()]*)\)", found[0].group(3))
+    if not output:
+        raise ValueError(f"{found[0].group(2)} has no output Y")
+    return reconnect(text, instances(text, r"SDFH")[299], "D", output.group(1).strip())
+
+
 FAULTS = {function.__name__: function for function in (scan_cut, scan_enable_low, scan_gate_closed,
-                                                        scan_mixed_clock, partition_unclocked)}
+                                                        scan_mixed_clock, partition_unclocked,
+                                                        scan_input_captured)}
 
 
 def main():

@@ -192,6 +192,22 @@ clean-partition:
 -include scripts/checks/checks.mk
 
 # ============================================================================
+# Hold buffers and clock trees
+# ============================================================================
+
+# Hold buffers by class, and clock insertion and skew, of both routed levels
+# at SS and FF, one corner in each session.
+.PHONY: hold-report
+hold-report: $(PARTITION_STAMPS)/final.done $(TOP_STAMPS)/final.done
+	for corner in slow fast; do \
+	  for level in gbdt_partition gbdt_cluster; do \
+	    STAGE_DB=6_final.odb $(call orfs,$$level) run CORNERS=$$corner \
+	      RUN_SCRIPT=$(CURDIR)/flow/common/report_hold_buffers.tcl \
+	      RUN_LOG_NAME_STEM=6_hold_buffers_$$corner || exit 1; \
+	  done; \
+	done
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 

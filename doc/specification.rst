@@ -441,6 +441,47 @@ run at 10 ns, the reset synchronizers are bypassed by their reset input and
 the clock gates are forced open. The synchronizer flops are not on the scan
 chains.
 
+4.5 Scan constraints
+--------------------
+
+In func mode ``scan_en`` and ``test_mode`` are held at 0, so every scan flop
+loads its D input and a value on a scan input is never captured. The
+timer still checks setup at the SI pins, so the paths from the ``scan_in``
+ports to the head of each chain are timed at the core clock. Across the
+hierarchy they are the only paths that miss the ECO revision's 0.909 ns,
+and at the base clock they missed by up to 6.8 ps at SS. These paths are
+given two ``clk`` cycles for setup in func mode, and their hold check stays
+at the same edge. The exception starts at the ``scan_in`` ports alone and
+is written only in the func-mode constraints of both levels.
+
+The exception rests on a formal proof made by the project's scan isolation
+check. It runs on the routed netlist of the partition and on the top's
+netlist together with its four partitions, with every cell modelled by its
+Liberty function. A SAT miter with ``scan_en`` and ``test_mode`` at 0 shows
+that no scan input value changes the next state or the clock of any
+flip-flop, the asynchronous set or clear of a reset synchronizer, an input
+of a clock gate or a macro, or an output. The same miter with both inputs
+at 1 must find the scan inputs reaching the chain heads, or the check
+fails. A result that the solver cannot decide also fails.
+
+In shift mode ``test_mode`` is held at 1 and ``scan_en`` is not held, so
+that the net from ``scan_en`` to the SE pin of every scan flop is timed
+against the 10 ns shift clock with the 3.2 ns input budget of that mode.
+The SE pins are the only new endpoints, because the D and SI pins are
+checked in both modes. The partition's Liberty view is written in func
+mode and has no arc on ``scan_en``, so each level's sign-off times the SE
+pins of its own flops and the flat timing check times the whole net. The
+measured slack on the routed databases of commit 160be22 is given in the
+following table.
+
+=======================================  =========  ========  ========
+Figure (shift mode)                      Partition  Top       Flat
+=======================================  =========  ========  ========
+SE pins                                  4,814      5,936     25,192
+worst setup at an SE pin, SS             6.214 ns   3.827 ns  3.996 ns
+worst hold at an SE pin, FF              57.8 ps    149.5 ps  150.5 ps
+=======================================  =========  ========  ========
+
 5 Memories
 ==========
 
@@ -521,8 +562,12 @@ accumulators lie between the selectors and the banks. The selectors fan a
 ports meet the lanes through the crossbar at the foot of the row. Both are
 the expected congestion points.
 
-The partition has 329 signal pins. At 0.2 um a pin on each of two layers
-they would take about 33 um, a third of the spine edge.
+The partition has 329 signal pins, all on M5, one on every third M5 track
+(0.144 um). They take 47.4 um, half of the spine edge, from its east end.
+M5 alone keeps every pin on the top's tracks in the copies mirrored about
+the y axis, since the pin pitch is a whole number of M5 tracks and the die
+width keeps the M5 grid. Pins on M3 beside them would land half an M3
+pitch off the top's tracks in those copies.
 
 6.2 Top
 -------

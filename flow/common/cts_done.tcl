@@ -21,7 +21,9 @@ source [file join [file dirname [info script]] balance_gates.tcl]
 
 # Scan stitching joins each scan_out port straight to the last flop of its
 # chain, whose output also feeds logic. Every output port that is not
-# driven by a buffer of its own gets one beside its pin.
+# driven by a buffer of its own gets one beside its pin. The port keeps its
+# net, and the cells move to a new one: an inner net that kept the port's
+# name was written to Verilog as the port bit, which then had two drivers.
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT"} continue
@@ -31,10 +33,13 @@ foreach bterm [$block getBTerms] {
       [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
   set name [regsub -all {\W+} [$bterm getName] _]
   set buffer [odb::dbInst_create $block $buffer_master port_buffer_$name]
-  set port_net [odb::dbNet_create $block port_net_$name]
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  set inner_net [odb::dbNet_create $block port_feed_$name]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  [$buffer findITerm A] connect $inner_net
+  [$buffer findITerm Y] connect $net
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   $buffer setLocation [$pin_box xMin] [expr {round(($core_south + 0.5) * $dbu)}]
   $buffer setPlacementStatus PLACED

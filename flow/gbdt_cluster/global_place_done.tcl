@@ -8,7 +8,8 @@ source $::env(PROJECT_DIR)/scripts/scan/stitch_scan_chains.tcl
 # A scan-out port that a tie cell drove got no buffer from buffer_ports, and
 # stitching then joins it straight to the chain's last flop (scan_out[35]
 # failed the port-buffer check). Such a port gets a buffer at the port's
-# pin, which the later placement steps legalize.
+# pin, which the later placement steps legalize. The port keeps its net, so
+# that no inner net carries the port's name into the Verilog netlist.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach port [$block getBTerms] {
@@ -25,11 +26,13 @@ foreach port [$block getBTerms] {
   }
   set index [regsub -all {[^0-9]} [$port getName] ""]
   set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
-  set port_net [odb::dbNet_create $block scan_out_port_$index]
-  $port disconnect
-  $port connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  set inner_net [odb::dbNet_create $block scan_out_feed_$index]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  [$buffer findITerm A] connect $inner_net
+  [$buffer findITerm Y] connect $net
   set box [lindex [$port getBPins] 0]
   $buffer setLocation [[lindex [$box getBoxes] 0] xMin] [[lindex [$box getBoxes] 0] yMin]
   $buffer setPlacementStatus PLACED
@@ -63,9 +66,12 @@ foreach inst [$block getInsts] {
     # Path corners: pin, channel at the pin's edge, channel at the south edge
     set across [expr {abs($channel_x - $pin_x)}]
     set length [expr {$across + $pin_y}]
-    set loads [lmap load [$net getITerms] {expr {$load eq $iterm ? [continue] : $load}}]
-    set loads [concat $loads [$net getBTerms]]
-    set head $net
+
+    # The chain is built from the partition pin, which moves to the first
+    # repeater's input net, and its last repeater drives the original net.
+    set head [odb::dbNet_create $block scan_out_repeater_${repeaters}_in]
+    $iterm disconnect
+    $iterm connect $head
     for {set distance $repeater_spacing} {$distance < $length - $repeater_spacing / 2} \
         {set distance [expr {$distance + $repeater_spacing}]} {
       if {$distance < $across} {
@@ -77,7 +83,8 @@ foreach inst [$block getInsts] {
       }
       set name scan_out_repeater_$repeaters
       set buffer [odb::dbInst_create $block $repeater_master $name]
-      set next [odb::dbNet_create $block ${name}_net]
+      set last [expr {$distance + 1.5 * $repeater_spacing >= $length}]
+      set next [expr {$last ? $net : [odb::dbNet_create $block ${name}_net]}]
       [$buffer findITerm A] connect $head
       [$buffer findITerm Y] connect $next
       $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -85,10 +92,10 @@ foreach inst [$block getInsts] {
       set head $next
       incr repeaters
     }
-    if {$head eq $net} continue
-    foreach load $loads {
-      $load disconnect
-      $load connect $head
+    if {$head ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+      odb::dbNet_destroy $head
     }
   }
 }

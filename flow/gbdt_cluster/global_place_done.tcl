@@ -53,6 +53,7 @@ set repeater_spacing 75.0
 set dbu [$block getDbUnitsPerMicron]
 set channel_x [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
 set repeaters 0
+set taken_out 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "gbdt_partition"} continue
   foreach iterm [$inst getITerms] {
@@ -67,11 +68,27 @@ foreach inst [$block getInsts] {
     set across [expr {abs($channel_x - $pin_x)}]
     set length [expr {$across + $pin_y}]
 
-    # The chain is built from the partition pin, which moves to the first
-    # repeater's input net, and its last repeater drives the original net.
-    set head [odb::dbNet_create $block scan_out_repeater_${repeaters}_in]
-    $iterm disconnect
-    $iterm connect $head
+    # Buffers that timing-driven placement put on the wire, up to the port's
+    # own buffer, are taken out, since the repeaters replace them.
+    set tail $net
+    set removed {}
+    while {![llength [$tail getBTerms]]} {
+      set loads [lmap load [$tail getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+      if {[llength $loads] != 1} break
+      set buffer [[lindex $loads 0] getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]] || [string match output* [$buffer getName]]} break
+      lappend removed $buffer
+      set tail [[$buffer findITerm Y] getNet]
+    }
+    foreach buffer $removed {
+      set input [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      if {$input ne $net} { odb::dbNet_destroy $input }
+    }
+    incr taken_out [llength $removed]
+
+    # The chain runs from the pin's own net to the tail net
+    set head $net
     for {set distance $repeater_spacing} {$distance < $length - $repeater_spacing / 2} \
         {set distance [expr {$distance + $repeater_spacing}]} {
       if {$distance < $across} {
@@ -84,7 +101,7 @@ foreach inst [$block getInsts] {
       set name scan_out_repeater_$repeaters
       set buffer [odb::dbInst_create $block $repeater_master $name]
       set last [expr {$distance + 1.5 * $repeater_spacing >= $length}]
-      set next [expr {$last ? $net : [odb::dbNet_create $block ${name}_net]}]
+      set next [expr {$last ? $tail : [odb::dbNet_create $block ${name}_net]}]
       [$buffer findITerm A] connect $head
       [$buffer findITerm Y] connect $next
       $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -92,14 +109,14 @@ foreach inst [$block getInsts] {
       set head $next
       incr repeaters
     }
-    if {$head ne $net} {
+    if {$head ne $tail} {
       $iterm disconnect
-      $iterm connect $net
-      odb::dbNet_destroy $head
+      $iterm connect $tail
+      odb::dbNet_destroy $net
     }
   }
 }
-utl::info FLW 992 "$repeaters scan-out repeaters placed every $repeater_spacing um"
+utl::info FLW 992 "$repeaters scan-out repeaters placed every $repeater_spacing um, $taken_out placement buffers taken out"
 
 # Buffers from timing-driven placement come without supply connections
 global_connect

@@ -6,7 +6,7 @@ include flow/common/orfs.mk
 
 .PHONY: partition-synth partition-floorplan partition-global-place partition-place
 .PHONY: partition-report partition-image ci-partition ci clean-partition
-.PHONY: partition-cts partition-global-route partition-route partition-final partition-views
+.PHONY: partition-cts partition-global-route partition-route partition-fix partition-final partition-views
 .PHONY: partition-final-image
 
 PARTITION         = build/gbdt_partition
@@ -112,11 +112,27 @@ $(PARTITION_STAMPS)/route.done: $(PARTITION_STAMPS)/route.key
 partition-route: $(PARTITION_STAMPS)/route.done
 
 # ============================================================================
+# Partition repairs on the routed database
+# ============================================================================
+
+$(eval $(call stage_key,gbdt_partition,fix, \
+  flow/common/fix_routed.tcl flow/common/extract_routed.tcl, \
+  route,$(PARTITION_RESULTS)/5_4_fix.odb))
+
+$(PARTITION_STAMPS)/fix.done: $(PARTITION_STAMPS)/fix.key
+	$(call orfs,gbdt_partition,$(CORES_gbdt_partition_fix)) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/fix_routed.tcl RUN_LOG_NAME_STEM=5_4_fix
+	cp $(PARTITION_RESULTS)/5_4_fix.odb $(PARTITION_RESULTS)/5_route.odb
+	touch $@
+
+partition-fix: $(PARTITION_STAMPS)/fix.done
+
+# ============================================================================
 # Partition finishing
 # ============================================================================
 
 $(eval $(call stage_key,gbdt_partition,final,, \
-  route,$(PARTITION_RESULTS)/6_final.gds))
+  fix,$(PARTITION_RESULTS)/6_final.gds))
 
 $(PARTITION_STAMPS)/final.done: $(PARTITION_STAMPS)/final.key
 	$(call orfs,gbdt_partition) do-finish do-gds

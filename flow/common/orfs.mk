@@ -6,9 +6,12 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 4
 
 # Threads of a stage that runs on more than NUM_CORES, as CORES_level_stage.
-# Detailed routing takes most of each level's run.
+# Detailed routing takes most of each level's run, and of the repairs after
+# it.
 CORES_gbdt_partition_route := 8
 CORES_gbdt_cluster_route   := 8
+CORES_gbdt_partition_fix   := 8
+CORES_gbdt_cluster_fix     := 8
 
 # The platform sets DONT_USE_CELLS after the design's config, so the list is
 # passed on the command line. DFFHQx4 has no scan twin.

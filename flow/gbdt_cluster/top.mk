@@ -4,7 +4,7 @@
 
 .PHONY: top-abstract top-synth top-floorplan top-global-place top-place
 .PHONY: top-report top-image top-check-floorplan check-floorplan-selftest clean-top
-.PHONY: top-cts top-global-route top-route top-final top-final-report top-final-image top-bumps ci-top
+.PHONY: top-cts top-global-route top-route top-fix top-final top-final-report top-final-image top-bumps ci-top
 
 TOP         = build/gbdt_cluster
 TOP_RESULTS = $(TOP)/results
@@ -157,12 +157,31 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.key
 top-route: $(TOP_STAMPS)/route.done
 
 # ============================================================================
+# Top repairs on the routed database
+# ============================================================================
+
+# The router's database is repaired on its extracted parasitics and routed
+# again. The result replaces 5_route.odb, which the stock finishing steps
+# read.
+$(eval $(call stage_key,gbdt_cluster,fix, \
+  flow/common/fix_routed.tcl flow/common/extract_routed.tcl, \
+  route,$(TOP_RESULTS)/5_4_fix.odb))
+
+$(TOP_STAMPS)/fix.done: $(TOP_STAMPS)/fix.key
+	$(call orfs,gbdt_cluster,$(CORES_gbdt_cluster_fix)) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/fix_routed.tcl RUN_LOG_NAME_STEM=5_4_fix
+	cp $(TOP_RESULTS)/5_4_fix.odb $(TOP_RESULTS)/5_route.odb
+	touch $@
+
+top-fix: $(TOP_STAMPS)/fix.done
+
+# ============================================================================
 # Top finishing
 # ============================================================================
 
 $(eval $(call stage_key,gbdt_cluster,final, \
   flow/gbdt_cluster/final_rc.tcl $(wildcard $(TOP_VIEWS)/gbdt_partition.gds), \
-  route,$(TOP_RESULTS)/6_final.gds))
+  fix,$(TOP_RESULTS)/6_final.gds))
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.key
 	$(call orfs,gbdt_cluster) do-finish do-gds

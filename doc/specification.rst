@@ -730,7 +730,10 @@ the top. The counts are taken from the frozen databases.
 --------
 
 The design has full scan. The flow maps flops to scan flops with an odb
-script and stitches the chains by location after global placement. The
+script and stitches the chains by location after global placement. Once
+the clock tree is built, each chain of a level's own flops is linked again
+in the order of its clock leaves, so that consecutive flops share a leaf
+where they can. Each chain keeps its flops, its ports and its length. The
 ASAP7 scan flop (SDFHx1) has only an inverted output, so the chains invert
 between flops. Shift runs at 100 MHz on both clocks. The chains are
 assigned as follows.
@@ -744,6 +747,43 @@ Chains      Level                                     Clock
 ==========  ========================================  =========
 
 No chain mixes clocks, so chain 35 holds the whole ``pclk`` domain.
+
+7.5 Clock trees and hold
+------------------------
+
+Each level's tree is built for its registers alone. The clock gates are
+then tapped from the register tree, each at the net whose arrival brings
+its registers nearest the mean of the ungated ones, and trimmed with BUFx2
+delay buffers (about 14 ps each at SS) until they lie within half of that.
+Each SRAM gets a buffer of its own on the net that clocks it
+``MACRO_CLOCK_LEAD`` (60 ps at SS) ahead of that mean, which pays for the
+SRAMs' 50 ps of input hold with clock. A branch buffer more than 25 um from
+the centroid of its loads is moved onto the load nearest it, so that the
+long wire is driven once, ahead of the buffer. Leaves hold at most 24
+sinks, under the fanout limit of 32.
+
+Registers on one leaf lie within 2 ps of each other, and one level of the
+tree costs 35 to 40 ps at SS. With no stranded branch buffer the spread is
+one level, so the skew target of the partition is 35 ps at SS and 25 ps at
+FF, which puts every register within about 20 ps of the mean. The top's
+ungated registers are held to the same spread, and its gated branches to
+the trimming step.
+
+The partition's clocks are balanced against the top's registers at SS, by
+a chain in the top's trunk, to the max arc of the partition's view, which
+is its latest register. Measured against the partition's own register mean
+the two levels are clocked within 2 ps of each other at FF and 24 ps apart
+at SS, so the balance holds at both corners within a tree level.
+
+Hold is repaired with the HB delay cells as well as buffers, since BUFx2
+alone took about two buffers for each endpoint. The margin past the 8 ps
+uncertainty is 20 ps in the partition and 15 ps at the top. The partition
+lost 11 ps of hold from its repair to sign-off, and flat timing reads hold
+inside a block 4 to 6 ps worse again, so its margin cannot fall below
+17 ps. The SDFH scan input needs about 28 ps of hold at FF with the
+uncertainty and margin, more than a flop's own clock to output, so a scan
+link between two flops of one leaf still takes a hold buffer. A repair on
+the routed database, with sign-off's extraction, mends what is left.
 
 8 Timing ECO
 ============

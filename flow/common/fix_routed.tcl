@@ -60,6 +60,24 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # ============================================================================
+# Net names
+# ============================================================================
+
+# A net that carries a port's name without being on that port is written
+# to Verilog as the port bit, which then has two drivers. Stitching leaves
+# one where a scan-out port's tie net also fed other cells (scan_out[0] and
+# [1] of the partition), so such nets are renamed.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || $net eq [$bterm getNet]} continue
+  $net rename [string trim [regsub -all {\W+} $name _] _]_inner
+  incr renamed
+}
+say "nets renamed off port names: $renamed"
+
+# ============================================================================
 # Timing summary
 # ============================================================================
 
@@ -172,7 +190,11 @@ if {$failing == 0} {
   say "nothing to repair: the routed database is kept as it is"
   close $report
   close [open $::env(REPORTS_DIR)/${stem}_changes.txt w]
-  file copy -force $::env(RESULTS_DIR)/$input_db $::env(RESULTS_DIR)/$output_db
+  if {$renamed} {
+    write_db $::env(RESULTS_DIR)/$output_db
+  } else {
+    file copy -force $::env(RESULTS_DIR)/$input_db $::env(RESULTS_DIR)/$output_db
+  }
   exit
 }
 

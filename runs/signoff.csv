@@ -14,15 +14,16 @@ gbdt_cluster,synth_cells,17271
 gbdt_cluster,timed_endpoints,27568
 gbdt_cluster,wire_length_um,279861
 gbdt_partition,bench_batch_cycles,129
-gbdt_partition,cell_area_um2,4129.04
+gbdt_partition,cell_area_um2,4037.81
 gbdt_partition,core_area_um2,13969.5
 gbdt_partition,die_area_um2,15040.6
-gbdt_partition,excepted_endpoints,0
-gbdt_partition,exceptions,4
-gbdt_partition,hold_slack_ns,0.015281
+gbdt_partition,excepted_endpoints,16
+gbdt_partition,exceptions,6
+gbdt_partition,hold_slack_ns,0.011983
+gbdt_partition,multicycles,3
 gbdt_partition,period_ns,0.937
-gbdt_partition,power_mw,38.1622
-gbdt_partition,setup_slack_ns,0.164558
-gbdt_partition,synth_cells,21955
-gbdt_partition,timed_endpoints,20576
-gbdt_partition,wire_length_um,219637
+gbdt_partition,power_mw,38.2298
+gbdt_partition,setup_slack_ns,0.127486
+gbdt_partition,synth_cells,21967
+gbdt_partition,timed_endpoints,25390
+gbdt_partition,wire_length_um,229315

@@ -711,7 +711,22 @@ out as 0.6% in the partition and 2.4% at the top. At 0.63 V these are 3.8 mV
 and 15.1 mV. The top takes the larger share because it carries the current
 of all four partitions from the bumps. Static IR is judged with the cell
 power computed at 1.100 GHz, whose dynamic part is 3% above the base
-figure, so that the frozen grid also serves the ECO revision.
+figure, so that the frozen grid also serves the ECO revision. The ECO
+configurations run the workload at 909 ps, and the drop was taken with
+them (``--only power,ir``) on the routed databases of commit 160be22, whose
+grids are those of the present build, with the partition's power from its
+own ECO run. It gives the following figures.
+
+=========  ==========  ===========  ===========  =========
+Level      Power       Drop, VDD    Drop, VSS    Limit
+=========  ==========  ===========  ===========  =========
+partition  38.88 mW    0.45%        0.44%        0.6%
+top        177.42 mW   1.30%        1.90%        2.4%
+=========  ==========  ===========  ===========  =========
+
+The top's power includes the four partitions and the SRAM estimates, so
+both figures are estimates. The top's drop peaks at the ID FIFO register
+file on VSS, and the partition's at the descriptor table.
 
 7.3 Threshold voltage and change budgets
 ----------------------------------------

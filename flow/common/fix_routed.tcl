@@ -22,7 +22,9 @@ set setup_repair   [setting FIX_REPAIR_SETUP 0]
 set setup_margin   [setting FIX_SETUP_MARGIN 0]
 set setup_sequence [setting FIX_SETUP_SEQUENCE vt_swap,sizeup,buffer]
 set hold_repair    [setting FIX_REPAIR_HOLD 1]
-set hold_margin    [setting FIX_HOLD_MARGIN [setting HOLD_SLACK_MARGIN 0]]
+# The extraction is sign-off's, so hold needs only a small margin here. The
+# flow's margin before routing is for the change in parasitics at routing.
+set hold_margin    [setting FIX_HOLD_MARGIN 5]
 set change_limit   [setting FIX_CHANGE_LIMIT 3]
 set antenna_rounds [setting FIX_ANTENNA_ROUNDS 2]
 
@@ -229,6 +231,12 @@ foreach net [$block getNets] {
 # Repairs
 # ============================================================================
 
+# The global router tracks every net that the repairs create or change
+# from here on, so that each gets guides for the detailed router. Started
+# after the repairs, it left their new nets without guides, and so without
+# wires (FLW-0983 on the top).
+global_route -start_incremental
+
 # Timing reads the extracted parasitics. The nets that repair_design
 # changes are estimated from their placement: estimated from the global
 # routes of a routed database, it stops with RSZ-0074 (a route that reaches
@@ -290,7 +298,6 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
 }
 
-global_route -start_incremental
 set_placement_padding -global \
   -left [setting CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0] \
   -right [setting CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0]

@@ -38,19 +38,22 @@ The cluster has two levels. The partition is hardened once and placed four
 times, and its names are used unchanged in all files, configurations and
 limits. The level sizes are as follows.
 
-=========  ==============  ============================  ========  ======  ======
-Level      Module          Instances                     Estimate  Placed  Macros
-=========  ==============  ============================  ========  ======  ======
-partition  gbdt_partition  u_partition0 to u_partition3  24,000    22,702  5
-top        gbdt_cluster    one                           12,000    19,164  3
-=========  ==============  ============================  ========  ======  ======
+=========  ==============  ============================  ========  =======  ======
+Level      Module          Instances                     Estimate  Planned  Macros
+=========  ==============  ============================  ========  =======  ======
+partition  gbdt_partition  u_partition0 to u_partition3  24,000    22,842   5
+top        gbdt_cluster    one                           12,000    19,286   3
+=========  ==============  ============================  ========  =======  ======
 
-The estimates are cell counts as placed, and the limits of each level allow
-twice the estimate. The placed counts come from the last placement of each
-level before the clock tree (partition of RTL commit f875d92 at ``LANES`` =
-3, and the top placed against that partition's view), as listed in the run
-table. Over all levels they give 109,911 cells in the project's own count,
-against about 108,000 in the requirements.
+The estimates are the requirements' cell counts as placed, and the limits
+of each level allow twice the estimate. The planned sizes are the placed
+counts of the rebuild at commit aadf564, before the clock tree and hold
+repair. The top places about 19,300 cells against its estimate of 12,000,
+because of its 5,945 registers. The broadcast's four copies, the
+binarizer's stages, the score merge FIFOs and the stream skid buffers each
+need a scan flop and the enables and multiplexers around it. The partition places about
+5% under its estimate. Over all levels the planned sizes give 110,654
+cells in the project's own count, 2.5% over the requirements' 108,000.
 
 1.3 Throughput
 --------------

@@ -192,7 +192,46 @@ for each (5,946 for 3,129).
 5 After
 =======
 
-This section is filled from the rebuilt databases.
+The partition was rebuilt from a clean checkout with the reworked tree
+stage: chains relinked by clock leaf, stranded branch buffers moved onto
+their loads, gate branches trimmed and taps held under the fanout limit
+(run record of the clock trees). Its routed database was reported in the
+same way, at commit aadf564:
+
+.. code-block:: text
+
+   hold buffers 3294 (HB4xp67_ASAP7_75t_R 3157, BUFx2_ASAP7_75t_R 137)
+   serving several sink classes 1003, a scan input among them 2589, through logic 1106
+
+   sink \ source        endpoints   total partition      port      SRAM  register     other
+   SRAM input                 404     219         0         0         0       219         0
+   register data             1255    1414         0       526         0       888         0
+   scan enable               4814       5         0         5         0         0         0
+   scan input                1648    1656         0        16         0      1640         0
+   total                             3294         0       547         0      2747         0
+
+The rows that stay at zero are left out. The partition's buffers fell from
+4,088 to 3,294. Buffers that serve only scan inputs fell from 2,707 to
+1,656, while register data rose from 1,356 to 1,414 and SRAM inputs from
+23 to 219. The SRAM rise comes from two leaf banks whose clock buffers
+landed 21 ps ahead of the register mean at FF instead of about 45 ps.
+
+==================  =====================  =====================  =====================  =====================
+Partition (clk)     SS late                SS early               FF late                FF early
+==================  =====================  =====================  =====================  =====================
+before, 160be22     249.8 / 273.7 / 323.6  211.4 / 230.4 / 270.5  155.0 / 173.5 / 229.4  132.4 / 146.9 / 191.6
+skew                73.8                   59.2                   74.4                   59.3
+after, aadf564      267.6 / 300.2 / 329.2  226.5 / 250.3 / 271.2  171.9 / 197.5 / 222.0  146.4 / 165.1 / 183.7
+skew                61.5                   44.7                   50.1                   37.4
+==================  =====================  =====================  =====================  =====================
+
+The skew misses the specification's target of 35 ps at SS and 25 ps at FF.
+The six gates of the batch buffer, 1,536 registers, hang on the tree's
+first net, 37 ps of wire from its driver, and their registers still arrive
+20 to 25 ps after the ungated mean. Trimming can only delay a branch or
+move it to an earlier net, and no earlier net on the register tree is
+nearer the target, so the step left them where they were. A tap ahead of
+the tree's root buffer was not tried.
 
 6 Not covered
 =============

@@ -36,13 +36,18 @@ partition, M5 at 4.32 um        routed        92df62c  27,420  +160.6 ps   0    
 top, first full sign-off        routed        92df62c  26,948  +23.2 ps    0    -0.6 ps FF   0         1            gbdt_cluster_signoff
 partition, clean rebuild 2      signed off    2bff161  27,446  +172.3 ps   0    +9.0 ps FF   0         0            gbdt_cluster_signoff
 top, clean rebuild 2            routed        2bff161  29,006  +9.8 ps     0    -4.4 ps FF   0         0            gbdt_cluster_signoff
+top, tree trials to grt        global route  2bff161  n/r     +4.0 ps     0    n/r          0         not routed   gbdt_cluster_clock_tree
+partition, clean rebuild 3      signed off    2bff161  26,796  +127.5 ps   0    +12.0 ps FF  0         0            hold_buffers
 ==============================  ============  =======  ======  ==========  ===  ===========  ========  ===========  =========================
 
 The first clean rebuilds ran from a fresh checkout of commit 8f889a7, and
 their top figures are the flow's final report. The second ran from commits
 2bff161 (partition) and 5c04d3f (top), and its figures, like those of the
-two runs before it, are sign-off's. Cell counts are standard cells without
-taps and fill.
+two runs before it, are sign-off's. The third ran in a fresh checkout
+that followed the commits from e856ec4 to aadf564, with the frozen RTL;
+its partition figures are sign-off's. The setup of the tree trials is the
+flow's own at global routing. Cell counts are standard cells without taps
+and fill.
 
 The area of each level is given in its record. The partition's outline is
 96.88 x 155.25 um at ``LANES`` = 3 (47.8% utilization by the specification's

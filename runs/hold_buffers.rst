@@ -233,10 +233,48 @@ move it to an earlier net, and no earlier net on the register tree is
 nearer the target, so the step left them where they were. A tap ahead of
 the tree's root buffer was not tried.
 
+The top was then built on that partition's views in the same checkout,
+with the same tree changes, the HB delay cells freed for its repairs, leaves
+of at most 24 sinks and the scan-out repeaters. Its routed database, after
+the fix stage at commit a9173d2, gives:
+
+.. code-block:: text
+
+   hold buffers 2076 (HB4xp67_ASAP7_75t_R 2018, BUFx2_ASAP7_75t_R 58)
+   serving several sink classes 117, a scan input among them 535, through logic 1447
+
+   sink \ source        endpoints   total partition      port      SRAM  register     other
+   SRAM input                 196     119         0         0         0       119         0
+   register data             1706    1460        61       529         0       870         0
+   scan input                 486     497         0         1         0       496         0
+   total                             2076        61       530         0      1485         0
+
+The top's hold buffers fell from 11,205 to 2,076, and those that serve
+only scan inputs from 5,946 to 497. Its arrivals are as follows.
+
+==================  =====================  =====================  =====================  =====================
+Top (clk)           SS late                SS early               FF late                FF early
+==================  =====================  =====================  =====================  =====================
+before, 160be22     369.9 / 418.4 / 464.7  312.0 / 352.7 / 390.7  224.6 / 256.9 / 289.6  191.9 / 218.9 / 246.1
+skew                94.8                   78.8                   65.0                   54.3
+after, a9173d2      416.4 / 446.8 / 482.5  350.7 / 377.3 / 408.0  243.5 / 268.4 / 303.6  209.4 / 229.5 / 260.9
+skew                66.1                   57.3                   60.1                   51.5
+==================  =====================  =====================  =====================  =====================
+
+The partition clock pins plus the view's arcs, less the top register
+mean, came out at -5.5 to -9.5 ps (SS late, max arc) and +33.3 to +37.3 ps
+(FF late), and at -77.0 to -80.7 ps (SS early, min arc) and -28.8 to
+-32.4 ps (FF early). The trunk took two stages where the balance asked for
+one and a half, which put the top's registers about 20 ps late at SS.
+The cell counts of both levels, placed and routed, are in the own checks
+record.
+
 6 Not covered
 =============
 
 The hold endpoints below the margin before repair were not classified.
+The top's partition-to-top balance is read from the views' arcs, not from
+flat timing.
 The flow repairs inside the tree stage's own hook, so no database holds
 them, and the logs give only their number: 4,630 in the partition and
 5,263 at the top after the tree, then 98 and 1,755 after global routing.

@@ -95,6 +95,16 @@ from    = ["presetn"]
 to      = ["u_apb_regs.u_preset_sync.meta", "u_apb_regs.u_preset_sync.stable"]
 reason  = "the APB reset is asserted asynchronously and released through reset_sync on pclk"
 
+# In shift mode test_mode bypasses the reset synchronizers, and scan_en is
+# free so that its own net is timed, so both resets reach the capture
+# logic directly. The tester holds both resets deasserted while it shifts
+# and captures, and changes them only between scan sequences.
+[[crossing]]
+scheme  = "other"
+modes   = ["shift"]
+from    = ["rst_n", "presetn"]
+reason  = "test mode bypasses the reset synchronizers, and the tester holds both resets deasserted throughout a scan sequence"
+
 [[crossing]]
 scheme  = "synchroniser"
 from    = ["u_cdc.handshake_acknowledge", "u_cdc.config_valid"]

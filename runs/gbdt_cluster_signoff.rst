@@ -167,7 +167,49 @@ partitions' scan-out pins to the edge ports. The fanout miss is one leaf
 of the clock tree below a clock gate, which the builder filled to 33
 loads.
 
-5 Open items
+5 Rebuild with the reworked trees
+=================================
+
+Both levels were built again in a fresh checkout with the changes of the
+clock-tree record, the M5 partition pins, the scan-out repeaters and the
+fix stage after routing, and each was signed off with ``--record``.
+
+.. code-block:: text
+
+   SIGNOFF PASS gbdt_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL gbdt_cluster (not signed off): 23 passed; failed: crossings, routing, ir, electrical; open: slack
+
+The partition's first run at e856ec4 failed structure, equivalence and
+gate-level simulation on two registers. A scan-out port's tie net, which
+also fed logic, kept the port's name after stitching moved the port, and
+the Verilog writer printed it as the port bit, which then had two
+drivers. The fix stage now renames such nets, and the partition passed at
+aadf564 (setup +127.5 ps, hold +12.0 ps).
+
+At the top the fix stage found five misses on the routed database
+(three slews, one on a stream input, and one hold endpoint), added 77
+cells, resized 9 and moved 4 (0.33% of 25,949), and routed the block
+again. Its first run stopped with unrouted nets, because the global
+router's tracking started after the repairs and their new nets had no
+guides. The top's sign-off then gave:
+
+- setup +29.8 ps at SS, hold -0.7 ps at FF on one endpoint
+  (``u_stream_in.skid_data[167]`` to ``issue_data[167]``), which the
+  repair at 5 ps of margin did not mend;
+- drop 1.13% on VDD and 1.85% on VSS against 2.4%, so the pending row
+  for the drop fails as stale, as does the one for slews and fanout;
+- two M4 spacing markers against the monitor keep-out's blockage at
+  x = 55.36 um, both from the route and again after the reroute;
+- 210 unlisted crossings in shift mode, where scan_en is now free and
+  test mode passes the resets around their synchronizers.
+
+With the pending rows and the shift-mode crossing entry of the next
+commit, ``--only crossings,slack,electrical,routing`` on the same build
+gave crossings and electrical PASS and slack OPEN. DRC, LVS, equivalence,
+gate-level simulation and power passed in the full run. ``make signoff``
+as a whole was not run on this build.
+
+6 Open items
 ============
 
 - IR drop at the register file, 2.56% on VDD. The spine's M7 pair

@@ -12,74 +12,80 @@ and 1.100 GHz (timing ECO revision).
 
 ![Routed cluster](runs/gbdt_cluster_route.png)
 
-The picture shows the routed top (`make top-final-image` on the clean
+The picture shows the routed top (`make top-final-image` on the
 rebuild below): four partitions around the spine, the border tables at the
 west end, the ID FIFO register file at the east end, the monitor keep-out
 (red) and its M7 corridor to the south edge (orange).
 
 ## Status
 
-The partition is **signed off**; the cluster top is **not**. The figures
-below come from a rebuild of both levels from a clean checkout with an
-empty HOME: the partition at commit 2bff161 and the top at commit 5c04d3f,
-which changed no partition input, followed by `make signoff` in the same
-checkout at commit 8a246e6, which rebuilt nothing. Records:
-runs/gbdt_cluster_signoff.rst.
+The partition is **signed off**; the cluster top is **not**. Both levels
+were rebuilt in a fresh checkout with an empty HOME, by the targets that
+`make signoff` calls: the partition at commits e856ec4 to aadf564 and the
+top at commit a9173d2, on that partition's views. The frozen RTL (commit
+2bff161) was not changed. `signoff run` then ran on each level with
+`--record`; `make signoff` as a whole was not run on these builds. Records:
+runs/hold_buffers.rst, runs/gbdt_cluster_clock_tree.rst and the run table
+(runs/index.rst).
 
 - Partition `gbdt_partition`: `signoff run signoff/gbdt_partition.toml`
-  gives **SIGNOFF PASS**, setup +172.3 ps at SS and hold +9.0 ps at FF,
-  DRC, LVS, routing and the 0.6% drop limit clean.
+  gives **SIGNOFF PASS**, setup +127.5 ps at SS and hold +12.0 ps at FF.
 - Top `gbdt_cluster`: `signoff run signoff/gbdt_cluster.toml` gives
-  **SIGNOFF FAIL**. DRC, LVS, routing, levels, gate-level simulation,
-  equivalence, crossings and constraints pass. The misses are listed in
-  signoff/pending:
-  - static drop on VDD at the ID FIFO register file, 2.56% against 2.4%
-    (`signoff run --only ir` on the same database with the bump map of
-    this commit, whose shared bump columns also brought VSS within the
-    limit; it read 2.57% VDD and 2.45% VSS with the earlier map);
-  - hold at FF, -4.4 ps on one of 13,641 endpoints;
-  - slew on 15 pins at SS, worst 308 ps at `scan_out[21]` against 200 ps,
-    on the wires from the partitions' scan-out pins to the edge, and one
-    clock-tree leaf with 33 loads against a fanout limit of 32.
-- RTL freeze is declared at commit 2bff161 (specification, section 9.1).
-- The timing ECO to 1.100 GHz has not started.
+  **SIGNOFF FAIL** at a9173d2 and is expected to be OPEN with this
+  commit's configuration. It passes DRC, LVS, equivalence, gate-level
+  simulation, the drop (1.13% VDD, 1.85% VSS against 2.4%), slews and
+  fanout. Its misses:
+  - hold at FF, -0.7 ps on one of 13,641 endpoints, which the fix stage's
+    hold repair did not mend (listed in signoff/pending);
+  - two M4 spacing markers between signal wires and the monitor
+    keep-out's routing blockage at its west edge, which the router left
+    after 12 iterations (listed in signoff/pending);
+  - crossings in shift mode: scan_en is now free in shift mode so that its
+    net is timed, and test mode passes both resets around their
+    synchronizers (210 unlisted crossings). This commit lists them for
+    shift mode with their reason; the check was run again on the same
+    build, see below.
+- The clock trees and hold were reworked at their causes (chains linked
+  by clock leaf, stranded branch buffers moved, gate branches trimmed, HB
+  delay cells for hold at the top, leaves of at most 24). Hold buffers fell
+  from 4,088 to 3,294 in the partition and from 11,205 to 2,076 at the top,
+  and the routed cell count from 141,493 to 129,457.
+- The timing ECO to 1.100 GHz has not started. Its sign-off
+  configurations and constraints exist, and the drop at its power passes
+  at both levels (specification, section 7.2).
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock, base, partition | 0.937 ns at SS, 5% OCV | setup +172.3 ps SS, hold +9.0 ps FF, routed and extracted | partition sign-off, clean rebuild (2bff161) |
-| Core clock, base, top | 0.937 ns at SS, 5% OCV | setup +9.8 ps SS, hold -4.4 ps FF (1 endpoint) | top sign-off, clean rebuild (5c04d3f) |
+| Core clock, base, partition | 0.937 ns at SS, 5% OCV | setup +127.5 ps SS, hold +12.0 ps FF | partition sign-off, rebuild (aadf564) |
+| Core clock, base, top | 0.937 ns at SS, 5% OCV | setup +29.8 ps SS, hold -0.7 ps FF (1 endpoint) | top sign-off, rebuild (a9173d2) |
 | Core clock, ECO | 0.909 ns | not run | |
-| Batch time, one partition | at most 160 cycles | 129 (workload) | `signoff run` bench at both levels (8a246e6) |
+| Batch time, one partition | at most 160 cycles | 129 (workload) | `signoff run` bench at both levels (a9173d2) |
 | One-bank worst case | at most 256 cycles (port interface 3.5) | 239 | testbench run test=zeros (116b111) |
-| Cells, all levels | about 108,000 | 138,790 routed (4 x 27,446 + 29,006, standard cells without taps and fill), of which the top's hold buffers are 8,481 | flow cell counts, clean rebuild (2bff161, 5c04d3f) |
-| SLVT share | at most 25% base, 28% ECO | partition 5.1%, top 3.3%, routed | flow cell counts, clean rebuild (2bff161, 5c04d3f) |
-| Partition utilization | 48% at placement | 47.8% placed | floorplan check, clean rebuild (2bff161) |
-| Channels between partitions | at most 10 um | 9.93 um | floorplan check, clean rebuild (5c04d3f) |
-| Static IR drop, partition | 0.6% | within the limit on both rails | partition sign-off, clean rebuild (2bff161) |
-| Static IR drop, top | 2.4% | 2.56% VDD, VSS within the limit | `signoff run --only ir` on the clean rebuild's top with this commit's bump map |
-| DRC, LVS, routing | clean | clean at both levels | sign-off, clean rebuild (2bff161, 5c04d3f) |
+| Cells, all levels | about 108,000 as placed | 110,654 placed (4 x 22,842 + 19,286); 129,457 routed, of which 4 x 3,294 + 2,076 hold buffers | own cell count, rebuild (aadf564, a9173d2) |
+| SLVT share | at most 25% base, 28% ECO | partition 5.31%, top 3.41%, routed | own cell count, rebuild (aadf564, a9173d2) |
+| Partition utilization | 48% at placement | 47.8% placed | floorplan check (2bff161) |
+| Channels between partitions | at most 10 um | 9.93 um | floorplan check (5c04d3f) |
+| Static IR drop, partition | 0.6% | within the limit; 0.45% at the ECO clock's power | partition sign-off (aadf564); `--only power,ir` on the ECO configuration (160be22) |
+| Static IR drop, top | 2.4% | 1.13% VDD, 1.85% VSS; 1.30% and 1.90% at the ECO clock's power | top sign-off (a9173d2); `--only power,ir` on the ECO configuration (160be22) |
+| DRC, LVS | clean | clean at both levels | sign-off, rebuild (aadf564, a9173d2) |
+| Routing | clean | partition clean; top 2 M4 spacing markers at the keep-out edge | sign-off, rebuild (aadf564, a9173d2) |
 | Coverage | 90% lines and branches | cluster 99.2% lines, 98.7% branches; partition 100% lines, 99.2% branches | `signoff run --only bench,coverage,mutants` at both levels (116b111) |
-| Mutants | 85% all, 70% control | pass at both levels | `make ci` (9a04956) |
+| Mutants | 85% all, 70% control | pass at both levels | sign-off, rebuild (aadf564, a9173d2) |
 
 Open items:
 
-- The top's drop at the ID FIFO register file (2.56% VDD). The spine's M7
-  pair straddles the register file's west edge, so its VDD current runs up
-  to 8 um along M6 before it meets M7. M7 straps of both rails over the
-  register file, in its own grid, took the register file's drop from
-  1.25% to 0.96% in OpenROAD's analyzer on the floorplan; that grid has
-  not been built.
-- The top's slews on the scan-out wires, its one hold endpoint and the
-  33-load clock leaf: a scripted ECO stage on the routed database, with
-  repair from its extracted parasitics.
-- The cell count lies 28% above the 108,000 estimate. The partitions'
-  clocks arrive 44 ps ahead of the top's register mean at FF (12 ps at
-  SS), because the partitions' own insertion shrinks more from SS to FF
-  than the top's tree does, and the top's 8,481 hold buffers mostly cover
-  that.
-- Mirrored (east) partitions' M3 pins lie half a pitch off the top's
-  tracks; the top gives each its own track (runs/gbdt_cluster_route.rst).
-  Putting every partition pin on M5 would remove the cause.
+- The top's last hold endpoint (-0.7 ps at FF) and the two spacing
+  markers at the keep-out edge. The first wants a delay cell put in by
+  hand in the fix stage, as the resizer leaves a few endpoints per round;
+  the second a keep-out blockage edge that the M4 line ends can clear, and
+  so a rebuild of the top from its floorplan.
+- The partition's skew is 61.5 ps at SS and 37.4 ps at FF (73.8 and 59.3
+  before), against a target of 35 and 25 ps. The batch buffer's six gate
+  branches hang on the tree's first net, 37 ps of wire from its driver,
+  and arrive 20 to 25 ps late; no earlier tap on the register tree serves.
+- The fix stage reroutes the whole block when it repairs anything (about
+  40 minutes at the top). It skips a block that meets sign-off's limits, as
+  the partition did.
 - The monitor in the spine's keep-out has no known pin list. The floorplan
   keeps the M8 and M9 grid over the keep-out and a 3 um M7 corridor from it
   to the south edge, but the cluster has no monitor ports yet.
@@ -110,7 +116,7 @@ synthesis, floorplan and global placement, failing on an unconstrained
 endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply; `signoff run --early` on the placed partition and on the top's
 synthesized netlist; and the floorplan check with its fault self-test on
-the placed top. It takes about 25 minutes on 15 cores.
+the placed top. It takes about 20 minutes on 15 cores.
 
 ## Layout of the repository
 

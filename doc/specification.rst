@@ -689,8 +689,10 @@ setup repair after placement and after the clock tree
 (``PLACE_SETUP_MARGIN`` and ``SETUP_SLACK_MARGIN``, 28 ps). Any path that
 misses 0.909 ns in the base is listed in the base run records, from the
 flat timing of the whole cluster at SS. In the rebuild at the freeze there
-are two, both scan inputs of the partition reached from the ``scan_in``
-ports in functional mode.
+were two, both scan inputs of the partition reached from the ``scan_in``
+ports, which section 4.5 now excepts in functional mode. In the rebuild at
+commit a9173d2 flat setup is +35.2 ps at SS, and no endpoint lies within
+28 ps of a miss.
 
 7.2 Power and IR drop
 ---------------------

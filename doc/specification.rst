@@ -649,7 +649,9 @@ pins through M7 via stacks. The top's M7 straps run at a 10 um pitch and its
 M8 and M9 straps at 10 um per rail, with M7 offset so that no strap is cut
 by the monitor corridor. The ID FIFO register file has its own M5 straps at
 2.16 um, since the spine's 5.4 um straps cross its 8.4 um width only once
-per rail. The top's IR analysis feeds the grid at points on the M9 straps
+per rail, and its own M7 straps of both rails at 2.5 um, since the spine's
+M7 pair straddles its west edge and left its VDD current running up to
+8 um along M6. The top's IR analysis feeds the grid at points on the M9 straps
 under each 16 um bump pad, on a bump grid of 40 um pitch per rail. The VDD
 grid is centred on the 203.69 x 410.13 um die and the VSS grid is offset by
 half a pitch in both directions, which gives 66 VDD and 50 VSS bumps. A
@@ -846,7 +848,11 @@ power grid at both levels. Scripts of the project cover the rest: a scan
 shift simulation through all chains, a four-state simulation in which no
 control output is unknown after reset, flat timing across the hierarchy, the
 floorplan check (utilization, keep-out, pin sides, macro orientation,
-chains, routing layers) and the cell and SLVT count. The floorplan check
+chains, routing layers), the cell and SLVT count, and the proof that no
+scan input reaches state in functional mode (section 4.5). After routing,
+each level passes a repair stage on sign-off's extraction, which changes
+the database only where sign-off's limits fail and counts its changes
+against 3% of the instances. The floorplan check
 and its fault self-test run in CI on the placed top. ``make signoff`` runs
 the sign-off command at both levels and then these scripts on the routed
 databases.

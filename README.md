@@ -30,11 +30,14 @@ runs/hold_buffers.rst, runs/gbdt_cluster_clock_tree.rst and the run table
 
 - Partition `gbdt_partition`: `signoff run signoff/gbdt_partition.toml`
   gives **SIGNOFF PASS**, setup +127.5 ps at SS and hold +12.0 ps at FF.
-- Top `gbdt_cluster`: `signoff run signoff/gbdt_cluster.toml` gives
-  **SIGNOFF FAIL** at a9173d2 and is expected to be OPEN with this
-  commit's configuration. It passes DRC, LVS, equivalence, gate-level
-  simulation, the drop (1.13% VDD, 1.85% VSS against 2.4%), slews and
-  fanout. Its misses:
+- Top `gbdt_cluster`: `signoff run signoff/gbdt_cluster.toml` gave
+  **SIGNOFF FAIL** at a9173d2, so the top is not signed off. It passes
+  DRC, LVS, equivalence, gate-level simulation, the drop (1.13% VDD, 1.85%
+  VSS against 2.4%), slews and fanout; the stale pending rows for the last
+  three made those checks fail and are removed. With this commit's
+  configuration the checks that failed were run again on the same build
+  (`--only crossings,slack,electrical,routing`): crossings and electrical
+  pass, and slack and routing are OPEN on their rows. Its misses:
   - hold at FF, -0.7 ps on one of 13,641 endpoints, which the fix stage's
     hold repair did not mend (listed in signoff/pending);
   - two M4 spacing markers between signal wires and the monitor
@@ -42,9 +45,8 @@ runs/hold_buffers.rst, runs/gbdt_cluster_clock_tree.rst and the run table
     after 12 iterations (listed in signoff/pending);
   - crossings in shift mode: scan_en is now free in shift mode so that its
     net is timed, and test mode passes both resets around their
-    synchronizers (210 unlisted crossings). This commit lists them for
-    shift mode with their reason; the check was run again on the same
-    build, see below.
+    synchronizers (210 unlisted crossings). They are now listed for shift
+    mode with their reason.
 - The clock trees and hold were reworked at their causes (chains linked
   by clock leaf, stranded branch buffers moved, gate branches trimmed, HB
   delay cells for hold at the top, leaves of at most 24). Hold buffers fell

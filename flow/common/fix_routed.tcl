@@ -22,9 +22,10 @@ set setup_repair   [setting FIX_REPAIR_SETUP 0]
 set setup_margin   [setting FIX_SETUP_MARGIN 0]
 set setup_sequence [setting FIX_SETUP_SEQUENCE vt_swap,sizeup,buffer]
 set hold_repair    [setting FIX_REPAIR_HOLD 1]
-# The extraction is sign-off's, so hold needs only a small margin here. The
-# flow's margin before routing is for the change in parasitics at routing.
-set hold_margin    [setting FIX_HOLD_MARGIN 5]
+# The extraction is sign-off's, but every signal net is routed again after
+# the repair. At 5 ps the top's worst endpoint came back from +5.0 ps to
+# -0.7 ps at sign-off, so the margin is 10 ps (48 endpoints at the top).
+set hold_margin    [setting FIX_HOLD_MARGIN 10]
 set change_limit   [setting FIX_CHANGE_LIMIT 3]
 set antenna_rounds [setting FIX_ANTENNA_ROUNDS 2]
 
@@ -57,6 +58,10 @@ set ::clock_tree_built 1
 read_sdc $constraints
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The constraints as read, for the finishing steps of a revision whose
+# database starts here
+write_sdc $::env(RESULTS_DIR)/$stem.sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -280,6 +285,49 @@ if {$setup_repair} {
 if {$hold_repair} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 }
+
+# Hold endpoints left by the repair
+# repair_timing -hold can leave a few endpoints (RSZ-0064). Each of those
+# gets a delay cell in front of its data pin, up to three, each only while
+# setup at the pin has 60 ps beyond its margin. The platform bars the HB
+# cells, so they are freed for this step alone.
+set delay_cell [setting FIX_HOLD_DELAY_CELL HB1xp67_ASAP7_75t_R]
+set delay_lib_cell [get_lib_cells */$delay_cell]
+proc hold_endpoints {} {
+  set pins {}
+  foreach corner $::env(CORNERS) {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+        -group_path_count 1000 -endpoint_path_count 1] {
+      dict set pins [get_full_name [$path_end pin]] 1
+    }
+  }
+  return [dict keys $pins]
+}
+proc pin_slack {pin min_max} {
+  set worst 1e30
+  foreach corner $::env(CORNERS) {
+    foreach path_end [find_timing_paths -path_delay $min_max -corner $corner -to [get_pins $pin]] {
+      set worst [expr {min($worst, [$path_end slack])}]
+    }
+  }
+  return [expr {$worst * 1e12}]
+}
+set delay_cells_added 0
+if {$hold_repair} {
+  unset_dont_use $delay_lib_cell
+  foreach pin [hold_endpoints] {
+    for {set round 0} {$round < 3 && [pin_slack $pin min] < 0} {incr round} {
+      if {[pin_slack $pin max] < $setup_margin + 60} break
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
+        -buffer_name hold_delay -net_name hold_delay_net
+      incr delay_cells_added
+    }
+    say [format "hold endpoint %s: hold %.1f ps, setup %.1f ps" $pin \
+      [pin_slack $pin min] [pin_slack $pin max]]
+  }
+  set_dont_use $delay_lib_cell
+}
+say "delay cells at hold endpoints: $delay_cells_added"
 
 # ============================================================================
 # Placement

@@ -21,14 +21,15 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # ORFS call for one level
 # ============================================================================
 
-# $(1) level, as named under flow/ and build/, $(2) threads if not NUM_CORES
+# $(1) level, as named under flow/, $(2) threads if not NUM_CORES, $(3)
+# folder under build/ if not the level's own
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-  WORK_HOME=$(CURDIR)/build/$(1) \
-  RESULTS_DIR=$(CURDIR)/build/$(1)/results \
-  LOG_DIR=$(CURDIR)/build/$(1)/logs \
-  REPORTS_DIR=$(CURDIR)/build/$(1)/reports \
-  OBJECTS_DIR=$(CURDIR)/build/$(1)/objects \
+  WORK_HOME=$(CURDIR)/build/$(or $(3),$(1)) \
+  RESULTS_DIR=$(CURDIR)/build/$(or $(3),$(1))/results \
+  LOG_DIR=$(CURDIR)/build/$(or $(3),$(1))/logs \
+  REPORTS_DIR=$(CURDIR)/build/$(or $(3),$(1))/reports \
+  OBJECTS_DIR=$(CURDIR)/build/$(or $(3),$(1))/objects \
   NUM_CORES=$(or $(2),$(NUM_CORES)) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)'
 

@@ -131,8 +131,85 @@ set keepout_y [expr {$spine_middle - $keepout / 2}]
 set keepout_box [list $keepout_x $keepout_y \
   [expr {$keepout_x + $keepout}] [expr {$keepout_y + $keepout}]]
 odb::dbBlockage_create $block {*}$keepout_box
+
+# Routing blockage edges
+# The blockage counts as wide metal, so M4 to M7 keep 72 nm from it. Where
+# the last usable M5 track outside an edge lies closer than that plus a via's
+# landing pad, the router put a VIA45 there and left two M4 spacing markers
+# at the west edge. Each edge is moved out to the nearest position where every
+# usable M4 to M7 track also takes the via pads between those layers. Tracks
+# up to 12 nm inside the wire's own limit count as usable, so that no edge
+# rests on a rounding of that limit.
+set ::wide_spacing [expr {round(0.072 * $dbu)}]
+set ::track_margin [expr {round(0.012 * $dbu)}]
+
+proc track_grid {block layer axis} {
+  foreach grid [$block getTrackGrids] {
+    if {[[$grid getTechLayer] getName] ne $layer} continue
+    if {$axis eq "x"} {
+      lassign [$grid getGridPatternX 0] origin count step
+    } else {
+      lassign [$grid getGridPatternY 0] origin count step
+    }
+    return [list $origin $step]
+  }
+  utl::error FLW 975 "no $axis tracks on $layer"
+}
+
+# Half length of a via's landing pad on one layer, along the given axis
+proc pad_reach {tech via layer axis} {
+  foreach box [[$tech findVia $via] getBoxes] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer} {
+      if {$axis eq "x"} {
+        return [expr {max(-[$box xMin], [$box xMax])}]
+      }
+      return [expr {max(-[$box yMin], [$box yMax])}]
+    }
+  }
+  utl::error FLW 976 "via $via has no $layer pad"
+}
+
+# Track layers that meet an edge across the given axis, each with the pads
+# of the vias that land on it
+set ::edge_layers {
+  x {M5 {VIA45 M4 VIA56 M6} M7 {VIA67 M6}}
+  y {M4 {VIA45 M5} M6 {VIA56 M5 VIA67 M7}}
+}
+
+proc edge_clear {block tech coordinate outward axis} {
+  foreach {layer pads} [dict get $::edge_layers $axis] {
+    lassign [track_grid $block $layer $axis] origin step
+    set wire_reach [expr {[[$tech findLayer $layer] getWidth] / 2 + $::wide_spacing - $::track_margin}]
+    set first [expr {$outward < 0 ? ($coordinate - $origin) % $step : ($origin - $coordinate) % $step}]
+    for {set distance $first} {$distance < $wire_reach + 2 * $step} {incr distance $step} {
+      if {$distance < $wire_reach} continue
+      foreach {via pad_layer} $pads {
+        if {$distance - [pad_reach $tech $via $pad_layer $axis] < $::wide_spacing} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+proc edge_position {block tech coordinate outward axis} {
+  for {set shift 0} {$shift < 1000} {incr shift} {
+    set position [expr {$coordinate + $outward * $shift}]
+    if {[edge_clear $block $tech $position $outward $axis]} {
+      return $position
+    }
+  }
+  utl::error FLW 977 "no clear $axis edge near $coordinate"
+}
+
+lassign $keepout_box west south east north
+set routing_box [list \
+  [edge_position $block $tech $west -1 x] [edge_position $block $tech $south -1 y] \
+  [edge_position $block $tech $east  1 x] [edge_position $block $tech $north  1 y]]
+utl::info FLW 978 "keep-out routing blockage [lmap value $routing_box {expr {$value / double($dbu)}}]"
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-  odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout_box
+  odb::dbObstruction_create $block [$tech findLayer $layer] {*}$routing_box
 }
 
 # Rows through the keep-out are split around it, because tapcell and the

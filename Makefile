@@ -150,20 +150,32 @@ partition-final: $(PARTITION_STAMPS)/final.done
 
 # Liberty for SS, TT and FF, each from a session with that corner alone,
 # the abstract, the pin list, and copies of the layout, netlist,
-# parasitics and constraints.
-PARTITION_VIEWS = $(PARTITION)/views
+# parasitics and constraints. Another revision, such as the ECO, gives its
+# results folder, its views folder and the functional SDC that its Liberty
+# is written from, for example
+#   make partition-views VIEWS_RESULTS=build/gbdt_partition_eco/results \
+#     VIEWS_DIR=build/gbdt_partition_eco/views VIEWS_SDC=constraints/gbdt_partition_eco_func.sdc
+partition-views: VIEWS_RESULTS = $(PARTITION_RESULTS)
+partition-views: VIEWS_DIR     = $(PARTITION)/views
+partition-views: VIEWS_SDC     = constraints/gbdt_partition_func.sdc
+
+# The folders are passed to ORFS as absolute paths on its command line. A
+# folder given on this make's command line would otherwise reach ORFS
+# through MAKEFLAGS, relative to the wrong directory.
+VIEWS_ARGS = VIEWS_RESULTS=$(abspath $(VIEWS_RESULTS)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+  VIEWS_SDC=$(abspath $(VIEWS_SDC))
 
 partition-views: $(PARTITION_STAMPS)/final.done flow/common/write_views.tcl
-	rm -rf $(PARTITION_VIEWS) && mkdir -p $(PARTITION_VIEWS)
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	for corner in slow typical fast; do \
-	  VIEWS_DIR=$(CURDIR)/$(PARTITION_VIEWS) $(call orfs,gbdt_partition) run CORNERS=$$corner \
+	  $(call orfs,gbdt_partition) run CORNERS=$$corner $(VIEWS_ARGS) \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
 	done
-	cp $(PARTITION_RESULTS)/6_final.gds  $(PARTITION_VIEWS)/gbdt_partition.gds
-	cp $(PARTITION_RESULTS)/6_final.v    $(PARTITION_VIEWS)/gbdt_partition.v
-	cp $(PARTITION_RESULTS)/6_final.spef $(PARTITION_VIEWS)/gbdt_partition.spef
-	cp constraints/gbdt_partition.sdc constraints/gbdt_partition_func.sdc \
-	  constraints/gbdt_partition_shift.sdc $(PARTITION_VIEWS)/
+	cp $(VIEWS_RESULTS)/6_final.gds  $(VIEWS_DIR)/gbdt_partition.gds
+	cp $(VIEWS_RESULTS)/6_final.v    $(VIEWS_DIR)/gbdt_partition.v
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/gbdt_partition.spef
+	cp $(sort constraints/gbdt_partition.sdc constraints/gbdt_partition_func.sdc \
+	  constraints/gbdt_partition_shift.sdc $(VIEWS_SDC)) $(VIEWS_DIR)/
 
 # ============================================================================
 # Partition reports and checks
@@ -205,6 +217,7 @@ clean-partition:
 	rm -rf $(PARTITION)
 
 -include flow/gbdt_cluster/top.mk
+-include flow/common/eco.mk
 -include scripts/checks/checks.mk
 
 # ============================================================================
@@ -224,20 +237,40 @@ hold-report: $(PARTITION_STAMPS)/final.done $(TOP_STAMPS)/final.done
 	done
 
 # ============================================================================
+# Pin documents
+# ============================================================================
+
+# The partition's pin order and the cluster's pin list, written into doc/
+# from the routed databases.
+.PHONY: pin-docs
+pin-docs: $(PARTITION_STAMPS)/final.done $(TOP_STAMPS)/final.done flow/common/pin_document.py
+	openroad -no_splash -exit -python flow/common/pin_document.py order \
+	  $(PARTITION_RESULTS)/6_final.odb doc/gbdt_partition_pins.rst
+	openroad -no_splash -exit -python flow/common/pin_document.py list \
+	  $(TOP_RESULTS)/6_final.odb doc/gbdt_cluster_pins.rst
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
-# Every level from its sources to GDS, the sign-off command on each, then the
-# project's own checks. The partition runs first, because the top is routed
-# on its views and the top's levels check reads its report.
+# Both revisions of every level from their sources to GDS and views, the
+# sign-off command on each, then the project's own checks. The partition
+# runs first in each revision, because the top is routed on its views and
+# the top's levels and drop checks read its report.
+SIGNOFF_CONFIGS = gbdt_partition gbdt_cluster gbdt_partition_eco gbdt_cluster_eco
+
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory partition-final partition-views
-	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-final top-views
+	$(MAKE) --no-print-directory partition-eco partition-eco-views
+	$(MAKE) --no-print-directory top-eco top-eco-views
 	status=0; \
-	signoff run signoff/gbdt_partition.toml --out build/signoff/gbdt_partition || status=1; \
-	signoff run signoff/gbdt_cluster.toml --out build/signoff/gbdt_cluster || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml --out build/signoff/$$config || status=1; \
+	done; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
+	$(MAKE) --no-print-directory signoff-own-eco || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -260,3 +293,5 @@ ci-function:
 	  --out build/signoff/ci_gbdt_partition
 	signoff run signoff/gbdt_cluster.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci_gbdt_cluster
+	signoff run signoff/gbdt_partition_eco.toml --only lock --out build/signoff/ci_gbdt_partition_eco
+	signoff run signoff/gbdt_cluster_eco.toml --only lock --out build/signoff/ci_gbdt_cluster_eco

@@ -14,6 +14,24 @@ cluster: port interface", and the structure, floorplan and budgets in
 "Carthage-GBDT cluster: specification". The die size follows from the
 partition's outline, as derived in the specification, section 6.2.
 
+The partition instances stand in the routed cluster (commit a9173d2) as
+the following table shows. Their placement is fixed (``FIRM``), and each
+instance turns its pin group, on the spine edge of the partition, to the
+middle of the spine. Origins are the lower left corners of the instances.
+
+============  ===========  =================  =========  ================================
+Instance      Orientation  Origin (um)        Pins face  Pin group (um)
+============  ===========  =================  =========  ================================
+u_partition0  R0           (0, 254.88)        south      x = 48.528 to 95.784, y = 254.88
+u_partition1  MY           (106.808, 254.88)  south      x = 107.904 to 155.160, y = 254.88
+u_partition2  MX           (0, 0)             north      x = 48.528 to 95.784, y = 155.25
+u_partition3  R180         (106.808, 0)       north      x = 107.904 to 155.160, y = 155.25
+============  ===========  =================  =========  ================================
+
+The ``clk`` pin of each instance is the pin of its group nearest the
+die's vertical centre line, at x = 95.772 um in the west instances and
+x = 107.916 um in the east ones.
+
 2 Deliverables
 ==============
 
@@ -23,10 +41,15 @@ Two revisions are delivered. The base revision signs off at 1.067 GHz
 pins, macros, clock tree and scan chains are frozen between them, so the
 outline, pin positions and abstract geometry are the same in both, and only
 the netlists, layouts and timing views change. The views are built by the
-repository's Makefile from a clean checkout and none of them is committed.
-Today it builds the partition's views from its routed database
-(``make partition-views``), and the cluster's views are still to be added.
-Each revision provides the views in the following table.
+repository's Makefile from the routed databases, and none of them is
+committed. ``make partition-views`` and ``make top-views`` write the views
+of each level into ``build/<level>/views``. An ECO revision's views are
+written by the same targets from its own results folder, given with
+``VIEWS_RESULTS``, ``VIEWS_DIR`` and ``VIEWS_SDC``, and for the cluster
+also ``VIEWS_PARTITION``, the partition views that it was built on. ``make pin-docs`` writes the partition's pin order and
+the cluster's pin list as the documents "Carthage-GBDT partition: pin
+order" and "Carthage-GBDT cluster: pin list". Each revision provides the
+views in the following table.
 
 ====================  ========  ========================================
 View                  Format    Content
@@ -40,10 +63,12 @@ abstract              LEF       cluster and partition
 timing views          Liberty   cluster and partition, SS, TT and FF
 ====================  ========  ========================================
 
-The Liberty views are written from the functional constraints. SS is
-0.63 V and 100 C. Until the design signs off, the views are taken from the
-best routed database and are marked as not signed off. Figures that rest on
-the macros' abstract or typical-only views are estimates.
+The Liberty views are written from the functional constraints, with the
+driving cell left out on the clock pins, since the chip's clock tree takes
+its place. SS is 0.63 V and 100 C. Until the design signs off, the views
+are taken from the best routed database and are marked as not signed off.
+Figures that rest on the macros' abstract or typical-only views are
+estimates.
 
 3 Clocks and resets
 ===================
@@ -79,9 +104,52 @@ has been reloaded. ``STATUS[0]`` reads 1 from the moment ``rst_n`` falls
 until that reload has completed, and can still read 1 for a few ``pclk``
 cycles after ``s_axis_tready`` rises.
 
-The clock tree of the cluster starts at the ``clk`` and ``pclk`` pins. The
-insertion delay of each clock is reported by the routed run of each
-revision, and the chip balances its 16 clusters against it.
+The clock tree of the cluster starts at the ``clk`` and ``pclk`` pins, and
+the chip balances its 16 clusters against the insertion delays below. They
+were measured with OpenROAD on the routed databases of the base revision,
+the partition built at commit aadf564 and the cluster at a9173d2, each with
+its extracted parasitics. Each session loaded one corner and the
+functional constraints, which drive every pin, the clock pins included,
+from a BUFx2. The following table gives the clock arrival at the register
+clock pins, late at SS and early at FF, and the skew between the earliest
+and the latest register. The partition clocks in the cluster are the
+arrival at each instance's ``clk`` pin plus the insertion delay of the
+partition's Liberty view at that corner (302.5 ps late at SS, 113.9 ps
+early at FF), so they are estimates.
+
+=================================  =====  =======================  ========  =======================  ========
+Clock and sinks                    Count  SS late, min/mean/max    SS skew   FF early, min/mean/max   FF skew
+                                          (ps)                     (ps)      (ps)                     (ps)
+=================================  =====  =======================  ========  =======================  ========
+cluster ``clk``, registers         5,802  416.4 / 446.8 / 482.5    66.1      209.4 / 229.5 / 260.9    51.5
+cluster ``clk``, partition clocks  4      437.3 / 439.3 / 441.3    4.1       197.1 / 199.0 / 200.7    3.6
+cluster ``pclk``, registers        143    169.3 / 173.2 / 177.6    8.4       80.7 / 83.5 / 86.8       6.1
+partition ``clk``, registers       4,814  267.6 / 300.2 / 329.2    61.5      146.4 / 165.1 / 183.7    37.4
+=================================  =====  =======================  ========  =======================  ========
+
+The port budgets of section 4 count from the mean clock arrival at the
+registers, where each register's arrival is taken midway between early
+and late. The following table gives that mean at each corner and how far
+the registers on port paths lie from it, also midway between early and
+late. The registers on port paths are those with a timed path from an
+input pin or to an output pin, the clock pins excepted. Clock gates are
+not counted.
+
+=================  ================  =====  =======  ==============  =======  ==============
+Clock              Registers on      Count  SS mean  SS offset       FF mean  FF offset
+                   port paths               (ps)     (ps)            (ps)     (ps)
+=================  ================  =====  =======  ==============  =======  ==============
+cluster ``clk``    top registers     659    412.1    -26.6 to +33.2  249.0    -22.5 to +22.8
+cluster ``clk``    partition clocks  4      412.1    -45.1 to -41.2  249.0    +0.5 to +4.3
+cluster ``pclk``   top registers     60     161.0    -2.9 to +1.5    90.3     -2.5 to +1.5
+partition ``clk``  registers         316    275.3    -15.1 to +18.3  181.3    -11.9 to +21.5
+=================  ================  =====  =======  ==============  =======  ==============
+
+The clock tree arcs of the cluster's Liberty views do not give these
+delays and should not be used to balance the clusters. For ``clk`` at FF
+they read 188.5 ps as the minimum and 84.5 ps as the maximum, and at SS
+104.9 ps and 438.0 ps. The ECO revision's delays are measured the same way
+on its own routed databases.
 
 4 Pins and budgets
 ==================
@@ -174,11 +242,43 @@ chains.
 7 Monitor keep-out
 ==================
 
-A 25 x 25 um keep-out at x = 55.40 to 80.40 um and y = 192.57 to
-217.57 um, in the spine, is reserved for the cluster's process and thermal
-monitor, which the power manager reads. It is free of cells and of routing
-on M1 to M7 in the layout and in the abstract. The M8 and M9 grid runs unbroken over it, and a
-routing corridor 3 um wide on M7 is kept free from it to the south edge.
+A 25 x 25 um keep-out at x = 55.396 to 80.396 um and y = 192.565 to
+217.565 um, in the spine, is reserved for the cluster's process and
+thermal monitor, which the power manager reads. In the routed cluster
+(commit a9173d2) it is a placement blockage and a routing obstruction on
+each of M1 to M7, and it holds no cell and no wire or via on those layers.
+The cluster's abstract leaves it open on M1 to M7.
+
+The monitor is reached through a corridor on M7 that runs from the south
+edge of the die to the south side of the keep-out, at x = 66.396 to
+69.396 um and y = 0 to 192.565 um. It passes over u_partition2, which
+routes only up to M6, and then through the spine. The corridor is a
+routing obstruction on M7 in the cluster's database and holds no wire.
+The abstract leaves it open on M7 down to the die edge, so a route can
+enter it at the south edge and run north to the keep-out. Its width of
+3.000 um at the M7 track pitch of 0.064 um gives 46 tracks
+(3.000 / 0.064 = 46.9). Of the cluster's own M7 tracks, 46 lie inside
+it with the M7 minimum spacing of 0.032 um to both edges, at x = 66.448 to
+69.328 um.
+
+The M8 and M9 grid runs unbroken over the keep-out, and nothing below M8
+supplies it. The following table lists the straps that cross it in the
+routed cluster. They are 1.6 um wide and are joined by M8 to M9 vias at
+their twelve crossings inside the keep-out.
+
+=====  ====  =======================================================
+Layer  Net   Straps across the keep-out (um)
+=====  ====  =======================================================
+M8     VDD   y = 198.2 to 199.8 and 208.2 to 209.8
+M8     VSS   y = 193.2 to 194.8, 203.2 to 204.8 and 213.2 to 214.8
+M9     VDD   x = 58.2 to 59.8, 68.2 to 69.8 and 78.2 to 79.8
+M9     VSS   x = 63.2 to 64.8 and 73.2 to 74.8
+=====  ====  =======================================================
+
+The monitor takes its supply from the M8 straps through via stacks placed
+inside the keep-out. The abstract gives only the M9 straps as supply pins
+and covers M8 and M9 whole, so these via stacks can be drawn in the
+cluster's layout but not at chip level on the abstract.
 
 The monitor's connection is open. Its pin list is not known, so the cluster
 has no port for it and no supply pin in the keep-out. Once the pin list is
@@ -264,9 +364,6 @@ case.
 The following points are open for integration:
 
 - the monitor's pin list, and with it its ports and supply (section 7);
-- the views of section 2, none of which has been built yet, and the
-  Makefile targets for the cluster's views;
-- the clock insertion delays, which come from the first routed run of each
-  level;
+- the clock insertion delays of the ECO revision (section 3);
 - static IR drop and total power (section 5);
 - the ECO revision at 1.100 GHz.

@@ -13,29 +13,50 @@ if {[llength $view_corner] != 1} {
 set views $::env(VIEWS_DIR)
 set suffix [dict get {slow ss typical tt fast ff} $view_corner]
 
+# Another revision's results and functional constraints, such as an ECO's,
+# can stand in for the base.
+set results $::env(RESULTS_DIR)
+if {[info exists ::env(VIEWS_RESULTS)]} {
+  set results $::env(VIEWS_RESULTS)
+}
+set constraints $project/constraints/${design}_func.sdc
+if {[info exists ::env(VIEWS_SDC)]} {
+  set constraints $::env(VIEWS_SDC)
+}
+
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_db $results/6_final.odb
+read_spef $results/6_final.spef
 
 # ============================================================================
 # Functional constraints
 # ============================================================================
 
-# write_timing_model adds the clock port's driving cell to every arc
-# (about 25 ps), which the top would then count twice. The SDC's driving
-# cells are kept on every port except the clock.
+# write_timing_model adds a clock port's driving cell to every arc (about
+# 25 ps), which the level above would then count twice. The SDC's driving
+# cells are kept on every port except the clock ports. The SDC must create
+# its clocks before it sets the driving cells.
 rename ::set_driving_cell ::sdc_set_driving_cell
 proc ::set_driving_cell {args} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  if {![llength $clock_ports]} {
+    utl::error FLW 985 "set_driving_cell comes before any clock in the SDC"
+  }
   set ports [lindex $args end]
   set kept [get_ports -quiet [lmap port $ports {
-    expr {[get_full_name $port] eq "clk" ? [continue] : [get_full_name $port]}
+    expr {[get_full_name $port] in $clock_ports ? [continue] : [get_full_name $port]}
   }]]
   ::sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
 }
 
 set ::clock_tree_built 1
-read_sdc $project/constraints/${design}_func.sdc
+read_sdc $constraints
 rename ::set_driving_cell {}
 rename ::sdc_set_driving_cell ::set_driving_cell
 

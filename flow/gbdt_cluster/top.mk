@@ -1,10 +1,11 @@
 # ============================================================================
-# top.mk : cluster top level, synthesis to placement and checks
+# top.mk : cluster top level, synthesis to hand-off views
 # ============================================================================
 
 .PHONY: top-abstract top-synth top-floorplan top-global-place top-place
 .PHONY: top-report top-image top-check-floorplan check-floorplan-selftest clean-top
 .PHONY: top-cts top-global-route top-route top-fix top-final top-final-report top-final-image top-bumps ci-top
+.PHONY: top-views
 
 TOP         = build/gbdt_cluster
 TOP_RESULTS = $(TOP)/results
@@ -255,3 +256,44 @@ ci-top: $(PARTITION_STAMPS)/global_place.done
 	  -D partition_fast=$(TOP_VIEWS)/gbdt_partition_ff.lib
 
 CI_TARGETS += ci-top
+
+# ============================================================================
+# Top hand-off views
+# ============================================================================
+
+# Liberty for SS, TT and FF, each from a session with that corner alone,
+# the abstract, the pin list, and copies of the layout, netlist, parasitics
+# and constraints. Another revision gives VIEWS_RESULTS, VIEWS_DIR and
+# VIEWS_SDC as for partition-views, and VIEWS_PARTITION for the partition
+# views that its top was built on. Without VIEWS_PARTITION the sessions
+# load the partition views that config.mk chooses.
+top-views: VIEWS_RESULTS   = $(TOP_RESULTS)
+top-views: VIEWS_DIR       = $(TOP)/views
+top-views: VIEWS_SDC       = constraints/gbdt_cluster_func.sdc
+top-views: VIEWS_PARTITION =
+
+# The typical corner's libraries are set here and not in config.mk, because
+# any edit of config.mk renews every stage key of the top. The variables in
+# them are expanded by ORFS.
+TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $$(PARTITION_VIEWS)/gbdt_partition_tt.lib
+
+# The abstract covers every layer whole. open_abstract.py cuts the monitor
+# keep-out and its corridor out of it again, from the database's own
+# obstructions, and checks the result.
+top-views: $(TOP_STAMPS)/final.done flow/common/write_views.tcl flow/gbdt_cluster/open_abstract.py
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	for corner in slow typical fast; do \
+	  $(call orfs,gbdt_cluster) run CORNERS=$$corner $(VIEWS_ARGS) \
+	    $(if $(VIEWS_PARTITION),PARTITION_VIEWS=$(abspath $(VIEWS_PARTITION))) \
+	    TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
+	done
+	mv $(VIEWS_DIR)/gbdt_cluster.lef $(VIEWS_DIR)/gbdt_cluster_covered.lef
+	openroad -no_splash -exit -python flow/gbdt_cluster/open_abstract.py $(VIEWS_RESULTS)/6_final.odb \
+	  $(VIEWS_DIR)/gbdt_cluster_covered.lef $(VIEWS_DIR)/gbdt_cluster.lef
+	rm $(VIEWS_DIR)/gbdt_cluster_covered.lef
+	cp $(VIEWS_RESULTS)/6_final.gds  $(VIEWS_DIR)/gbdt_cluster.gds
+	cp $(VIEWS_RESULTS)/6_final.v    $(VIEWS_DIR)/gbdt_cluster.v
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/gbdt_cluster.spef
+	cp $(sort constraints/gbdt_cluster.sdc constraints/gbdt_cluster_func.sdc \
+	  constraints/gbdt_cluster_shift.sdc $(VIEWS_SDC)) $(VIEWS_DIR)/

@@ -3,9 +3,10 @@
 # ============================================================================
 
 .PHONY: own-scan own-isolation own-xcheck own-flat-timing own-counts own-floorplan signoff-own signoff-own-selftest
+.PHONY: own-eco-changes signoff-own-eco
 
 OWN_CHECKS            = scripts/checks
-OWN_WORK              = build/checks
+OWN_WORK              ?= build/checks
 OWN_PYTHON            = $(or $(PYTHON_EXE),python3)
 OWN_REVISION          ?= base
 OWN_PARTITION_SIGNOFF ?= build/signoff/gbdt_partition
@@ -37,7 +38,7 @@ own-xcheck:
 
 own-flat-timing:
 	$(OWN_PYTHON) $(OWN_CHECKS)/flat_timing.py --work $(OWN_WORK)/flat \
-	  --top-dir $(OWN_TOP_SIGNOFF) --partition-dir $(OWN_PARTITION_SIGNOFF)
+	  --top-dir $(OWN_TOP_SIGNOFF) --partition-dir $(OWN_PARTITION_SIGNOFF) --revision $(OWN_REVISION)
 
 # Cells are counted as placed, before the tree and hold repair. The routed
 # counts, with clock cells and hold buffers, are reported beside them.
@@ -55,12 +56,37 @@ own-floorplan:
 	STAGE_DB=6_final.odb $(call orfs,gbdt_cluster) run \
 	  RUN_SCRIPT=$(CURDIR)/$(OWN_CHECKS)/check_floorplan.py RUN_LOG_NAME_STEM=6_check_floorplan
 
+# Instances that each level's ECO round added, resized, moved or removed,
+# against 3% of its base, and its macros in place.
+own-eco-changes:
+	@status=0; \
+	for level in gbdt_partition gbdt_cluster; do \
+	  openroad -no_splash -exit -python $(OWN_CHECKS)/eco_changes.py --level $$level \
+	    --base build/$$level/results/6_final.odb --eco build/$${level}_eco/results/6_final.odb || status=1; \
+	done; \
+	exit $$status
+
 # Every check runs even when an earlier one fails, so that one run gives
 # all six result lines.
 signoff-own:
 	@status=0; \
 	for check in own-scan own-isolation own-xcheck own-flat-timing own-counts own-floorplan; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# The ECO revision's checks: scan flush on its netlists, flat timing at
+# 0.909 ns, the SLVT share at most 28% and its changes against the base.
+# The placed counts, the proof and the floorplan are the base's, since
+# the RTL, floorplan and chains are frozen.
+ECO_OWN = OWN_REVISION=eco OWN_WORK=build/checks_eco \
+  OWN_PARTITION_SIGNOFF=build/signoff/gbdt_partition_eco OWN_TOP_SIGNOFF=build/signoff/gbdt_cluster_eco \
+  OWN_PARTITION_DB=build/gbdt_partition_eco/results/6_final.odb OWN_TOP_DB=build/gbdt_cluster_eco/results/6_final.odb
+
+signoff-own-eco:
+	@status=0; \
+	for check in own-scan own-flat-timing own-counts own-eco-changes; do \
+	  $(MAKE) --no-print-directory $$check $(ECO_OWN) || status=1; \
 	done; \
 	exit $$status
 

@@ -119,6 +119,8 @@ def main():
                         help="time without wires, before the sign-off parasitics exist")
     parser.add_argument("--ideal-clocks", action="store_true", help="time a netlist that has no clock tree")
     parser.add_argument("--extra-tcl", default="", help="Tcl sourced after the constraints")
+    parser.add_argument("--revision", choices=["base", "eco"], default="base",
+                        help="eco times func mode at the ECO revision's clock")
     parser.add_argument("--work", default=os.path.join(ROOT, "build/checks/flat"))
     arguments = parser.parse_args()
 
@@ -134,6 +136,7 @@ def main():
             settings[corner] = {"FLAT_TOP_NETLIST": top_netlist,
                                 "FLAT_PARTITION_NETLIST": partition_netlist,
                                 "FLAT_PROPAGATED": "0" if arguments.ideal_clocks else "1",
+                                "FLAT_REVISION": arguments.revision,
                                 "FLAT_EXTRA_TCL": os.path.abspath(arguments.extra_tcl) if arguments.extra_tcl else "",
                                 "FLAT_TOP_SPEF": "", "FLAT_PARTITION_SPEF": ""}
             if not arguments.no_parasitics:

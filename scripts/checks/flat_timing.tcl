@@ -42,7 +42,11 @@ read_parasitics $partitions
 
 set ::clock_tree_built $::env(FLAT_PROPAGATED)
 cd $::env(FLAT_ROOT)
-source constraints/gbdt_cluster_$mode.sdc
+if {$::env(FLAT_REVISION) eq "eco" && $mode eq "func"} {
+  source constraints/gbdt_cluster_eco_func.sdc
+} else {
+  source constraints/gbdt_cluster_$mode.sdc
+}
 
 # The partitions' leaf banks and descriptor tables have a typical view only,
 # as the partition's own constraints state.
@@ -116,7 +120,7 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap input_pins} 
 report_checks -path_delay min -group_path_count 3 -fields {slew cap input_pins} -digits 1
 # Endpoints within 28 ps of a setup miss at the base period would miss the
 # ECO revision's 0.909 ns, and are listed for the ECO's run records.
-if {$mode eq "func" && $corner eq "SS"} {
+if {$mode eq "func" && $corner eq "SS" && $::env(FLAT_REVISION) eq "base"} {
   puts "FLAT eco_step $mode $corner"
   report_checks -path_delay max -slack_max 28 -group_path_count 1000 -endpoint_path_count 1 \
     -format end -digits 1

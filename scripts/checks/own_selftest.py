@@ -127,6 +127,11 @@ def counts(found, partition=None, partition_placed=None, revision="base"):
                        "--top-placed", found["top_placed_odb"], "--revision", revision]
 
 
+def eco_changes(found, eco=None):
+    return OPENROAD + [f"{CHECKS}/eco_changes.py", "--level", "gbdt_partition",
+                       "--base", found["partition_odb"], "--eco", eco or found["partition_odb"]]
+
+
 def netlist_fault(fault, level):
     def make(found, work):
         output = os.path.join(work, f"{fault}.v")
@@ -202,6 +207,10 @@ def cases():
          "of partition cells over 28%"),
         ("count_removed", "counts", database_fault("count_removed", "partition_placed_odb"),
          lambda found, made, work: counts(found, partition_placed=made), "placed cells under"),
+        ("eco_resized", "eco changes", database_fault("eco_resized"),
+         lambda found, made, work: eco_changes(found, eco=made), "of instances changed"),
+        ("eco_macro_moved", "eco changes", database_fault("eco_macro_moved"),
+         lambda found, made, work: eco_changes(found, eco=made), "macros moved: "),
     ]
 
 
@@ -214,6 +223,7 @@ def baselines(found, work):
         "flat":           lambda: flat(found, work=os.path.join(work, "flat")),
         "counts":         lambda: counts(found),
         "counts eco":     lambda: counts(found, revision="eco"),
+        "eco changes":    lambda: eco_changes(found),
     }
 
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# count_faults.py : database copies with excess SLVT or missing cells
+# count_faults.py : database copies with excess SLVT, cells or changes
 # ============================================================================
 
 import math
@@ -44,10 +44,39 @@ def remove_cells(block, percent):
         odb.dbInst_destroy(inst)
 
 
+# Cells change threshold in database order until the given share of them
+# differs from the database read.
+def swap_threshold(database, block, percent):
+    cells = standard_cells(block)
+    wanted = math.ceil(len(cells) * percent / 100.0)
+    swapped = 0
+    for inst in cells:
+        if swapped >= wanted:
+            break
+        name = inst.getMaster().getName()
+        stem, suffix = name.rsplit("_", 1)
+        twin = database.findMaster(f"{stem}_{'L' if suffix != 'L' else 'R'}")
+        if twin is not None and inst.swapMaster(twin):
+            swapped += 1
+    if swapped < wanted:
+        raise ValueError(f"only {swapped} of {wanted} cells swapped")
+
+
+def move_macro(block):
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    if not macros:
+        raise ValueError("no macro to move")
+    x, y = macros[0].getLocation()
+    macros[0].setPlacementStatus("PLACED")
+    macros[0].setLocation(x + block.getDbUnitsPerMicron(), y)
+
+
 FAULTS = {
     "count_slvt_base": lambda database, block: raise_slvt(database, block, 26.5),
     "count_slvt_eco":  lambda database, block: raise_slvt(database, block, 30.0),
     "count_removed":   lambda database, block: remove_cells(block, 90),
+    "eco_resized":     lambda database, block: swap_threshold(database, block, 3.5),
+    "eco_macro_moved": lambda database, block: move_macro(block),
 }
 
 

@@ -52,9 +52,12 @@ runs/hold_buffers.rst, runs/gbdt_cluster_clock_tree.rst and the run table
   delay cells for hold at the top, leaves of at most 24). Hold buffers fell
   from 4,088 to 3,294 in the partition and from 11,205 to 2,076 at the top,
   and the routed cell count from 141,493 to 129,457.
-- The timing ECO to 1.100 GHz has not started. Its sign-off
-  configurations and constraints exist, and the drop at its power passes
-  at both levels (specification, section 7.2).
+- The timing ECO to 1.100 GHz is scripted (`make partition-eco top-eco`,
+  a round of the repair stage after routing on a copy of each level's
+  routed base, with views by `make partition-eco-views top-eco-views`),
+  but has not yet run on the databases above. Its sign-off configurations
+  and constraints exist, and the drop at its power passes at both levels
+  (specification, section 7.2).
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
@@ -131,6 +134,6 @@ the placed top. It takes about 20 minutes on 15 cores.
 | flow/ | ORFS settings and Tcl hooks by level |
 | scripts/ | scan insertion and the project's own checks |
 | signoff/, design.json, designs/ | sign-off configuration and limits |
-| doc/ | specification, port interface, design review, verification, integration |
+| doc/ | specification, port interface, design review, verification, integration, generated pin documents |
 | runs/ | run records, report excerpts and layout pictures |
 | tests/ | self-tests of the project's own checks and their cases |

@@ -155,21 +155,22 @@ on its own routed databases.
 ==================
 
 All signal pins lie on the west, east and south edges. The north edge has
-none. The pins of the placed top lie as listed in the following table.
+none. The pins of the routed top lie as listed in the following table, and
+pin by pin in "Carthage-GBDT cluster: pin list".
 
 =====  ========================================  =====  =========  ===================
 Side   Ports                                     Count  Layer      Span (um)
 =====  ========================================  =====  =========  ===================
-west   ``clk``, ``rst_n``, ``s_axis_*``          294    M6         y = 195.7 to 254.8
-east   ``m_axis_*``                              67     M6         y = 181.5 to 229.6
+west   ``clk``, ``rst_n``, ``s_axis_*``          294    M6         y = 157.8 to 252.8
+east   ``m_axis_*``                              67     M6         y = 157.8 to 252.8
 south  ``pclk``, ``presetn``, ``apb_*``,         164    M5 and M7  x = 96.9 to 106.7
        ``scan_en``, ``test_mode``,
        ``scan_in[35:0]``, ``scan_out[35:0]``
 =====  ========================================  =====  =========  ===================
 
 The south pins sit at the mouth of the channel between u_partition2 and
-u_partition3. The positions come from the top's placement run and are
-frozen with the floorplan.
+u_partition3. The pins are placed by the floorplan's script and are frozen
+with it, so both revisions have the same positions.
 
 Each port's period is shared between the chip and the cluster. The chip's
 share is the input or output delay at the pin, measured from the mean clock

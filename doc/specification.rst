@@ -627,8 +627,14 @@ monitor, which the power manager reads. The monitor is not yet part of the
 cluster's netlist. The keep-out's centre lies a third of the die width from
 the west edge and on the spine's centre line, at (67.90, 205.07) um, so it
 spans x = 55.40 to 80.40 um and y = 192.57 to 217.57 um. It is a placement
-and routing blockage on M1 to M7. The binarized bits, the IDs and the table
-write path pass it in the 37.3 um bands above and below it.
+blockage of that size and a routing blockage on M1 to M7 up to 17 nm larger
+(x = 55.379 to 80.396 um, y = 192.563 to 217.573 um). The router counts the
+blockage as wide metal, which M4 to M7 keep 72 nm from, so each of its edges
+lies where the last usable M4 to M7 track outside it also takes the landing
+pads of the vias between those layers. With the edges of the placement
+blockage, a VIA45 on the last M5 track outside the west edge left two M4
+spacing markers. The binarized bits, the IDs and the table write path pass
+it in the 37.3 um bands above and below it.
 
 The monitor's pin list is not known yet. The floorplan keeps the M8 and M9
 grid continuous over the keep-out, so that the monitor can take its supply

@@ -825,6 +825,17 @@ round records its WNS, TNS and hold, is proved equivalent to the frozen RTL
 and is signed off again under the same limits. The ECO is a script on the
 frozen database, so that the base scripts rebuild the base unchanged.
 
+Each round is the repair stage after routing, run on a copy of the level's
+routed base database with the ECO's flow constraints. It repairs setup to
+10 ps beyond 0.909 ns, by Vt swaps first, then sizing, then buffering, and
+hold to 10 ps, moves only new and resized cells, and routes every signal
+net again, because a partial reroute stopped on unchanged pins without
+access points. The margins allow for that reroute, which moved the top's
+hold by about 6 ps. The top's round reads the ECO partition's views. A
+round that finds no miss at sign-off's limits keeps the base's database
+unchanged, as the partition's does, since its setup at 0.909 ns is about
+100 ps.
+
 9 Verification
 ==============
 

@@ -19,34 +19,26 @@ west end, the ID FIFO register file at the east end, the monitor keep-out
 
 ## Status
 
-The partition is **signed off**; the cluster top is **not**. Both levels
-were rebuilt in a fresh checkout with an empty HOME, by the targets that
-`make signoff` calls: the partition at commits e856ec4 to aadf564 and the
-top at commit a9173d2, on that partition's views. The frozen RTL (commit
-2bff161) was not changed. `signoff run` then ran on each level with
-`--record`; `make signoff` as a whole was not run on these builds. Records:
-runs/hold_buffers.rst, runs/gbdt_cluster_clock_tree.rst and the run table
-(runs/index.rst).
+`make signoff` ran in a fresh checkout of commit a483d29 with an empty
+build/ and HOME. It rebuilt both levels from the frozen RTL (commit
+2bff161), the top on that partition's views, and ran `signoff run` on each.
 
-- Partition `gbdt_partition`: `signoff run signoff/gbdt_partition.toml`
-  gives **SIGNOFF PASS**, setup +127.5 ps at SS and hold +12.0 ps at FF.
-- Top `gbdt_cluster`: `signoff run signoff/gbdt_cluster.toml` gave
-  **SIGNOFF FAIL** at a9173d2, so the top is not signed off. It passes
-  DRC, LVS, equivalence, gate-level simulation, the drop (1.13% VDD, 1.85%
-  VSS against 2.4%), slews and fanout; the stale pending rows for the last
-  three made those checks fail and are removed. With this commit's
-  configuration the checks that failed were run again on the same build
-  (`--only crossings,slack,electrical,routing`): crossings and electrical
-  pass, and slack and routing are OPEN on their rows. Its misses:
-  - hold at FF, -0.7 ps on one of 13,641 endpoints, which the fix stage's
-    hold repair did not mend (listed in signoff/pending);
-  - two M4 spacing markers between signal wires and the monitor
-    keep-out's routing blockage at its west edge, which the router left
-    after 12 iterations (listed in signoff/pending);
-  - crossings in shift mode: scan_en is now free in shift mode so that its
-    net is timed, and test mode passes both resets around their
-    synchronizers (210 unlisted crossings). They are now listed for shift
-    mode with their reason.
+- Partition `gbdt_partition`: **SIGNOFF PASS**, setup +127.5 ps at SS and
+  hold +12.0 ps at FF. The database is the same, byte for byte, as the one
+  signed off at aadf564.
+- Top `gbdt_cluster`: every design check passes: setup +2.6 ps at SS, hold
+  +2.2 ps at FF, routing and DRC clean, LVS, equivalence, gate-level
+  simulation, and the drop (1.13% VDD, 1.85% VSS against 2.4%). The run
+  still gave **SIGNOFF FAIL** on three items that are not the design's:
+  the pending rows for the last hold endpoint and the two M4 markers at
+  the keep-out's edge, which this rebuild mended and which are now
+  removed, and the run table's record of setup (+29.8 ps from the build
+  before). The top is not signed off until a run with this commit's
+  pending list and a new record passes.
+- The keep-out's routing blockage now has edges that the last usable
+  M4 to M7 track outside it can reach with a via pad at the wide-metal
+  spacing, which removed the two M4 markers; the repair stage after routing
+  holds hold to 10 ps, and a rerouted top came out at +2.2 ps.
 - The clock trees and hold were reworked at their causes (chains linked
   by clock leaf, stranded branch buffers moved, gate branches trimmed, HB
   delay cells for hold at the top, leaves of at most 24). Hold buffers fell
@@ -61,8 +53,8 @@ runs/hold_buffers.rst, runs/gbdt_cluster_clock_tree.rst and the run table
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock, base, partition | 0.937 ns at SS, 5% OCV | setup +127.5 ps SS, hold +12.0 ps FF | partition sign-off, rebuild (aadf564) |
-| Core clock, base, top | 0.937 ns at SS, 5% OCV | setup +29.8 ps SS, hold -0.7 ps FF (1 endpoint) | top sign-off, rebuild (a9173d2) |
+| Core clock, base, partition | 0.937 ns at SS, 5% OCV | setup +127.5 ps SS, hold +12.0 ps FF | `make signoff`, clean checkout (a483d29) |
+| Core clock, base, top | 0.937 ns at SS, 5% OCV | setup +2.6 ps SS, hold +2.2 ps FF | `make signoff`, clean checkout (a483d29) |
 | Core clock, ECO | 0.909 ns | not run | |
 | Batch time, one partition | at most 160 cycles | 129 (workload) | `signoff run` bench at both levels (a9173d2) |
 | One-bank worst case | at most 256 cycles (port interface 3.5) | 239 | testbench run test=zeros (116b111) |
@@ -71,19 +63,14 @@ runs/hold_buffers.rst, runs/gbdt_cluster_clock_tree.rst and the run table
 | Partition utilization | 48% at placement | 47.8% placed | floorplan check (2bff161) |
 | Channels between partitions | at most 10 um | 9.93 um | floorplan check (5c04d3f) |
 | Static IR drop, partition | 0.6% | within the limit; 0.45% at the ECO clock's power | partition sign-off (aadf564); `--only power,ir` on the ECO configuration (160be22) |
-| Static IR drop, top | 2.4% | 1.13% VDD, 1.85% VSS; 1.30% and 1.90% at the ECO clock's power | top sign-off (a9173d2); `--only power,ir` on the ECO configuration (160be22) |
-| DRC, LVS | clean | clean at both levels | sign-off, rebuild (aadf564, a9173d2) |
-| Routing | clean | partition clean; top 2 M4 spacing markers at the keep-out edge | sign-off, rebuild (aadf564, a9173d2) |
+| Static IR drop, top | 2.4% | 1.13% VDD, 1.85% VSS; 1.30% and 1.90% at the ECO clock's power | `make signoff`, clean checkout (a483d29); `--only power,ir` on the ECO configuration (160be22) |
+| DRC, LVS | clean | clean at both levels | `make signoff`, clean checkout (a483d29) |
+| Routing | clean | clean at both levels | `make signoff`, clean checkout (a483d29) |
 | Coverage | 90% lines and branches | cluster 99.2% lines, 98.7% branches; partition 100% lines, 99.2% branches | `signoff run --only bench,coverage,mutants` at both levels (116b111) |
 | Mutants | 85% all, 70% control | pass at both levels | sign-off, rebuild (aadf564, a9173d2) |
 
 Open items:
 
-- The top's last hold endpoint (-0.7 ps at FF) and the two spacing
-  markers at the keep-out edge. The first wants a delay cell put in by
-  hand in the fix stage, as the resizer leaves a few endpoints per round;
-  the second a keep-out blockage edge that the M4 line ends can clear, and
-  so a rebuild of the top from its floorplan.
 - The partition's skew is 61.5 ps at SS and 37.4 ps at FF (73.8 and 59.3
   before), against a target of 35 and 25 ps. The batch buffer's six gate
   branches hang on the tree's first net, 37 ps of wire from its driver,

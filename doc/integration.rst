@@ -210,7 +210,16 @@ budget. The grid is judged with the cell power at 1.100 GHz, so it serves
 both revisions. The SRAMs are counted as 58 mW for the cluster (estimates,
 specification section 7.2). The total power comes from the testbench's
 sustained workload and is reported by the sign-off run of each level.
-Neither the drop nor the total power has been analysed yet.
+
+In the base revision, built by ``make signoff`` at commit a483d29, the
+drop is 0.44% (2.8 mV) inside the partition, and 1.13% on VDD (7.1 mV)
+and 1.85% on VSS (11.6 mV) in the top's grid, where both rails are worst
+at the ID FIFO register file at the spine's east end. With the cell power of the
+workload at 1.100 GHz, the partition's drop is 0.45% and the top's 1.30%
+and 1.90% (specification, section 7.2). The workload takes 176.5 mW at SS
+for the whole cluster, of which 38.2 mW is each partition's. These
+figures rest on the SRAMs' typical-only views and on their stated power,
+and are estimates.
 
 6 Scan
 ======
@@ -366,5 +375,4 @@ The following points are open for integration:
 
 - the monitor's pin list, and with it its ports and supply (section 7);
 - the clock insertion delays of the ECO revision (section 3);
-- static IR drop and total power (section 5);
 - the ECO revision at 1.100 GHz.

@@ -699,8 +699,11 @@ misses 0.909 ns in the base is listed in the base run records, from the
 flat timing of the whole cluster at SS. In the rebuild at the freeze there
 were two, both scan inputs of the partition reached from the ``scan_in``
 ports, which section 4.5 now excepts in functional mode. In the rebuild at
-commit a9173d2 flat setup is +35.2 ps at SS, and no endpoint lies within
-28 ps of a miss.
+commit a9173d2 flat setup was +35.2 ps at SS, with no endpoint within 28 ps
+of a miss. In the clean rebuild at a483d29 it is +16.8 ps, and one
+endpoint, the stream input register ``u_stream_in.skid_user[31]`` from
+``s_axis_tuser[31]``, misses 0.909 ns; sign-off's own timing gives it
++2.6 ps at 0.937 ns. The ECO round mends the path.
 
 7.2 Power and IR drop
 ---------------------

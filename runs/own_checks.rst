@@ -40,22 +40,30 @@ placed and final databases. The make variables ``OWN_PARTITION_SIGNOFF``,
 and netlist twins point them elsewhere, and ``OWN_REVISION=eco`` applies
 the ECO revision's SLVT limit.
 
-The last run read the rebuild of the partition at aadf564 and of the top at
-a9173d2, after each level's sign-off run. Five checks passed and flat
-timing failed on the top's one hold endpoint:
+The last run was the end of ``make signoff`` in a fresh checkout of
+commit a483d29 with an empty build/, after both levels' sign-off runs. All
+six checks passed:
 
 .. code-block:: text
 
    PASS  scan_flush gbdt_cluster  36 chains, 25192 scan flops, lengths 137 to 1933
    PASS  scan_isolation gbdt_partition  func mode proved, shift mode reaches state; 8 scan inputs, 4814 flip-flops, 11 clock gates and macros, 84299 compared points
-   PASS  scan_isolation gbdt_cluster  func mode proved, shift mode reaches state; 36 scan inputs, 25201 flip-flops, 112 clock gates and macros, 446607 compared points
+   PASS  scan_isolation gbdt_cluster  func mode proved, shift mode reaches state; 36 scan inputs, 25201 flip-flops, 112 clock gates and macros, 448383 compared points
    PASS  xcheck gbdt_cluster  1295 clk and 121 pclk cycles checked, 8 APB accesses, no unknown control output
-   FAIL  flat_timing gbdt_cluster  1 problems; setup WNS 35.2 ps, hold WNS -0.7 ps over 4 mode and corner runs
-   PASS  cell_counts  110654 placed cells over all levels (target 108000), 129457 routed, SLVT 5.31% partition, 3.41% top (at most 25%, base)
+   PASS  flat_timing gbdt_cluster  setup WNS 16.8 ps, hold WNS 2.2 ps over 4 mode and corner runs
+   PASS  cell_counts  110652 placed cells over all levels (target 108000), 129646 routed, SLVT 5.31% partition, 3.41% top (at most 25%, base)
 
-The floorplan check passed every item at both levels. Flat timing found no
-endpoint within 28 ps of a setup miss at SS, so no path of this build
-misses the ECO revision's 0.909 ns.
+The floorplan check passed every item at both levels. Flat timing found one
+endpoint within 28 ps of a setup miss at SS, ``u_stream_in.skid_user[31]``
+from ``s_axis_tuser[31]`` at +16.8 ps, which misses 0.909 ns and is the
+ECO round's to mend. The run before, on the rebuild at aadf564 and
+a9173d2, failed flat timing on the top's one hold endpoint (-0.7 ps).
+
+The ECO revision has its own target, ``make signoff-own-eco``: scan shift
+on its netlists, flat timing at 0.909 ns, the SLVT share against 28%, and
+``own-eco-changes`` (eco_changes.py), which counts the instances that each
+level's round added, resized, moved or removed against 3% of its base and
+fails if any macro moved.
 
 2 Scan shift
 ============

@@ -19,22 +19,27 @@ west end, the ID FIFO register file at the east end, the monitor keep-out
 
 ## Status
 
-`make signoff` ran in a fresh checkout of commit a483d29 with an empty
-build/ and HOME. It rebuilt both levels from the frozen RTL (commit
-2bff161), the top on that partition's views, and ran `signoff run` on each.
+Both levels of the base revision are **signed off**. `make signoff` ran
+in a fresh checkout of commit a483d29 with an empty build/ and HOME. It
+rebuilt both levels from the frozen RTL (commit 2bff161), the top on that
+partition's views, ran `signoff run` on each and then the own checks.
 
 - Partition `gbdt_partition`: **SIGNOFF PASS**, setup +127.5 ps at SS and
   hold +12.0 ps at FF. The database is the same, byte for byte, as the one
   signed off at aadf564.
-- Top `gbdt_cluster`: every design check passes: setup +2.6 ps at SS, hold
-  +2.2 ps at FF, routing and DRC clean, LVS, equivalence, gate-level
-  simulation, and the drop (1.13% VDD, 1.85% VSS against 2.4%). The run
-  still gave **SIGNOFF FAIL** on three items that are not the design's:
-  the pending rows for the last hold endpoint and the two M4 markers at
-  the keep-out's edge, which this rebuild mended and which are now
-  removed, and the run table's record of setup (+29.8 ps from the build
-  before). The top is not signed off until a run with this commit's
-  pending list and a new record passes.
+- Top `gbdt_cluster`: every design check passed: setup +2.6 ps at SS,
+  hold +2.2 ps at FF, routing and DRC clean, LVS, equivalence, gate-level
+  simulation, and the drop (1.13% VDD, 1.85% VSS against 2.4%). That run
+  gave SIGNOFF FAIL on three items that were not the design's: the pending
+  rows for the last hold endpoint and the two M4 markers at the keep-out's
+  edge, which this rebuild mended, and the run table's record of setup
+  (+29.8 ps, from the build before). With the rows removed, `signoff run
+  signoff/gbdt_cluster.toml --record` on the same build, in a fresh
+  checkout of commit 190fc5b, gives **SIGNOFF PASS**, and runs/signoff.csv
+  holds its figures.
+- The project's own checks (`make signoff-own`, the end of the same `make
+  signoff`) all pass, flat timing among them: setup +16.8 ps at SS and
+  hold +2.2 ps at FF across the partitions (runs/own_checks.rst).
 - The keep-out's routing blockage now has edges that the last usable
   M4 to M7 track outside it can reach with a via pad at the wide-metal
   spacing, which removed the two M4 markers; the repair stage after routing

@@ -38,6 +38,8 @@ partition, clean rebuild 2      signed off    2bff161  27,446  +172.3 ps   0    
 top, clean rebuild 2            routed        2bff161  29,006  +9.8 ps     0    -4.4 ps FF   0         0            gbdt_cluster_signoff
 top, tree trials to grt        global route  2bff161  n/r     +4.0 ps     0    n/r          0         not routed   gbdt_cluster_clock_tree
 partition, clean rebuild 3      signed off    2bff161  26,796  +127.5 ps   0    +12.0 ps FF  0         0            hold_buffers
+partition, make signoff         signed off    2bff161  26,796  +127.5 ps   0    +12.0 ps FF  0         0            own_checks
+top, make signoff               signed off    2bff161  22,462  +2.6 ps     0    +2.2 ps FF   0         0            own_checks
 ==============================  ============  =======  ======  ==========  ===  ===========  ========  ===========  =========================
 
 The first clean rebuilds ran from a fresh checkout of commit 8f889a7, and
@@ -45,7 +47,11 @@ their top figures are the flow's final report. The second ran from commits
 2bff161 (partition) and 5c04d3f (top), and its figures, like those of the
 two runs before it, are sign-off's. The third ran in a fresh checkout
 that followed the commits from e856ec4 to aadf564, with the frozen RTL;
-its partition figures are sign-off's. The setup of the tree trials is the
+its partition figures are sign-off's. The runs named make signoff are
+the whole ``make signoff`` in a fresh checkout of commit a483d29 with an
+empty build/; the partition's database is the same, byte for byte, as that
+of clean rebuild 3, and the top's sign-off passed once its two stale
+pending rows were removed and its figures recorded. The setup of the tree trials is the
 flow's own at global routing. Cell counts are standard cells without taps
 and fill.
 

@@ -293,5 +293,5 @@ ci-function:
 	  --out build/signoff/ci_gbdt_partition
 	signoff run signoff/gbdt_cluster.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci_gbdt_cluster
-	signoff run signoff/gbdt_partition_eco.toml --only lock --out build/signoff/ci_gbdt_partition_eco
-	signoff run signoff/gbdt_cluster_eco.toml --only lock --out build/signoff/ci_gbdt_cluster_eco
+	signoff run signoff/gbdt_partition_eco.toml --only lock,design --out build/signoff/ci_gbdt_partition_eco
+	signoff run signoff/gbdt_cluster_eco.toml --only lock,design --out build/signoff/ci_gbdt_cluster_eco

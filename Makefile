@@ -285,8 +285,9 @@ ci: ci-function ci-partition $(CI_TARGETS) ci-floorplan
 ci-floorplan: ci-partition
 	$(MAKE) --no-print-directory top-check-floorplan check-floorplan-selftest
 
-# Lock, design description, testbench, coverage and mutants of both levels.
-# The partition is tested where it stands, by the cluster's testbench.
+# Lock, design description, testbench, coverage and mutants of both levels,
+# and lock and design description of the ECO revision. The partition is
+# tested where it stands, by the cluster's testbench.
 .PHONY: ci-function
 ci-function:
 	signoff run signoff/gbdt_partition.toml --only lock,design,bench,coverage,mutants \

@@ -49,30 +49,45 @@ partition's views, ran `signoff run` on each and then the own checks.
   delay cells for hold at the top, leaves of at most 24). Hold buffers fell
   from 4,088 to 3,294 in the partition and from 11,205 to 2,076 at the top,
   and the routed cell count from 141,493 to 129,457.
-- The timing ECO to 1.100 GHz is scripted (`make partition-eco top-eco`,
-  a round of the repair stage after routing on a copy of each level's
-  routed base, with views by `make partition-eco-views top-eco-views`),
-  but has not yet run on the databases above. Its sign-off configurations
-  and constraints exist, and the drop at its power passes at both levels
-  (specification, section 7.2).
+- Timing ECO revision at 1.100 GHz: `make partition-eco top-eco` ran one
+  round of the repair stage after routing on a copy of each level's routed
+  base above, in a fresh checkout of commit 0dcb341 whose build/ held
+  copies of that build, and `make partition-eco-views top-eco-views` wrote
+  its views (runs/eco_rounds.rst). `signoff run --record` on both ECO
+  configurations then gave **SIGNOFF OPEN**, so the ECO revision is not
+  signed off:
+  - partition `gbdt_partition_eco`: 27 checks pass, setup +99.5 ps at SS
+    and hold +12.0 ps at FF at 0.909 ns. The round found nothing to repair,
+    so the revision's database is the base's byte for byte, and the frozen
+    check stops on a start that is the final layout itself. It stays open
+    on a pending row whose reason starts with 'tool:'; the own check of the
+    ECO changes stands in (0 instances changed, macros in place).
+  - top `gbdt_cluster_eco`: 28 checks pass, setup +14.8 ps at SS and hold
+    +7.7 ps at FF at 0.909 ns, frozen ports, pins, pin order, outline,
+    clock tree and logic, 42 of 26,215 instances changed (38 hold buffers
+    added, 4 cells resized: 0.16% against 3%), routing, DRC and LVS clean,
+    drop 1.16% VDD and 1.90% VSS. Its levels check is open because the
+    partition's run is.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
 | Core clock, base, partition | 0.937 ns at SS, 5% OCV | setup +127.5 ps SS, hold +12.0 ps FF | `make signoff`, clean checkout (a483d29) |
 | Core clock, base, top | 0.937 ns at SS, 5% OCV | setup +2.6 ps SS, hold +2.2 ps FF | `make signoff`, clean checkout (a483d29) |
-| Core clock, ECO | 0.909 ns | not run | |
-| Batch time, one partition | at most 160 cycles | 129 (workload) | `signoff run` bench at both levels (a9173d2) |
+| Core clock, ECO, partition | 0.909 ns at SS, 5% OCV | setup +99.5 ps SS, hold +12.0 ps FF (SIGNOFF OPEN: frozen, tool row) | `signoff run --record`, ECO round (0dcb341) |
+| Core clock, ECO, top | 0.909 ns at SS, 5% OCV | setup +14.8 ps SS, hold +7.7 ps FF (SIGNOFF OPEN: levels) | `signoff run --record`, ECO round (0dcb341) |
+| ECO changes | at most 3% of a level's instances | partition 0; top 42 of 26,215 (0.16%) | sign-off frozen figures and the ECO round's report (0dcb341) |
+| Batch time, one partition | at most 160 cycles | 129 (workload) | `make signoff`, clean checkout (a483d29) |
 | One-bank worst case | at most 256 cycles (port interface 3.5) | 239 | testbench run test=zeros (116b111) |
-| Cells, all levels | about 108,000 as placed | 110,654 placed (4 x 22,842 + 19,286); 129,457 routed, of which 4 x 3,294 + 2,076 hold buffers | own cell count, rebuild (aadf564, a9173d2) |
-| SLVT share | at most 25% base, 28% ECO | partition 5.31%, top 3.41%, routed | own cell count, rebuild (aadf564, a9173d2) |
+| Cells, all levels | about 108,000 as placed | 110,652 placed (4 x 22,842 + 19,284); 129,646 routed, of which 4 x 3,294 + 2,220 hold buffers | own cell count, `make signoff`, clean checkout (a483d29) |
+| SLVT share | at most 25% base, 28% ECO | partition 5.31%, top 3.41%, routed | own cell count, `make signoff`, clean checkout (a483d29) |
 | Partition utilization | 48% at placement | 47.8% placed | floorplan check (2bff161) |
 | Channels between partitions | at most 10 um | 9.93 um | floorplan check (5c04d3f) |
-| Static IR drop, partition | 0.6% | within the limit; 0.45% at the ECO clock's power | partition sign-off (aadf564); `--only power,ir` on the ECO configuration (160be22) |
+| Static IR drop, partition | 0.6% | 0.44%; 0.45% at the ECO clock's power | `make signoff`, clean checkout (a483d29); `--only power,ir` on the ECO configuration (160be22) |
 | Static IR drop, top | 2.4% | 1.13% VDD, 1.85% VSS; 1.30% and 1.90% at the ECO clock's power | `make signoff`, clean checkout (a483d29); `--only power,ir` on the ECO configuration (160be22) |
 | DRC, LVS | clean | clean at both levels | `make signoff`, clean checkout (a483d29) |
 | Routing | clean | clean at both levels | `make signoff`, clean checkout (a483d29) |
 | Coverage | 90% lines and branches | cluster 99.2% lines, 98.7% branches; partition 100% lines, 99.2% branches | `signoff run --only bench,coverage,mutants` at both levels (116b111) |
-| Mutants | 85% all, 70% control | pass at both levels | sign-off, rebuild (aadf564, a9173d2) |
+| Mutants | 85% all, 70% control | pass at both levels | `make signoff`, clean checkout (a483d29) |
 
 Open items:
 

@@ -277,13 +277,13 @@ commit a483d29 gave the following. The partition's database is the one of
 section 5, byte for byte. The top's repair stage after routing held hold to
 10 ps and added 63 hold buffers there (59 endpoints at -5.5 ps and above).
 
-==========  ============  ==================================  ==================================
-Level       Hold buffers  clk registers, SS late min/mean/max  clk registers, FF early min/mean/max
-                          and skew (ps)                        and skew (ps)
-==========  ============  ==================================  ==================================
-partition   3,294         267.6 / 300.2 / 329.2, 61.5          146.4 / 165.1 / 183.7, 37.4
-top         2,220         397.9 / 433.5 / 496.7, 98.8          202.4 / 222.2 / 253.7, 51.3
-==========  ============  ==================================  ==================================
+==========  ============  =====================================  =====================================
+Level       Hold buffers  clk registers, SS late min/mean/max    clk registers, FF early min/mean/max
+                          and skew (ps)                          and skew (ps)
+==========  ============  =====================================  =====================================
+partition   3,294         267.6 / 300.2 / 329.2, 61.5            146.4 / 165.1 / 183.7, 37.4
+top         2,220         397.9 / 433.5 / 496.7, 98.8            202.4 / 222.2 / 253.7, 51.3
+==========  ============  =====================================  =====================================
 
 The top's skew at SS late is 98.8 ps against 66.1 ps in section 5, with
 the same scripts and settings except the keep-out's routing blockage,

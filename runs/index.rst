@@ -36,7 +36,7 @@ partition, M5 at 4.32 um        routed        92df62c  27,420  +160.6 ps   0    
 top, first full sign-off        routed        92df62c  26,948  +23.2 ps    0    -0.6 ps FF   0         1            gbdt_cluster_signoff
 partition, clean rebuild 2      signed off    2bff161  27,446  +172.3 ps   0    +9.0 ps FF   0         0            gbdt_cluster_signoff
 top, clean rebuild 2            routed        2bff161  29,006  +9.8 ps     0    -4.4 ps FF   0         0            gbdt_cluster_signoff
-top, tree trials to grt        global route  2bff161  n/r     +4.0 ps     0    n/r          0         not routed   gbdt_cluster_clock_tree
+top, tree trials to grt         global route  2bff161  n/r     +4.0 ps     0    n/r          0         not routed   gbdt_cluster_clock_tree
 partition, clean rebuild 3      signed off    2bff161  26,796  +127.5 ps   0    +12.0 ps FF  0         0            hold_buffers
 partition, make signoff         signed off    2bff161  26,796  +127.5 ps   0    +12.0 ps FF  0         0            own_checks
 top, make signoff               signed off    2bff161  22,462  +2.6 ps     0    +2.2 ps FF   0         0            own_checks

@@ -71,9 +71,9 @@ def main():
              "Timing and changes by revision", "==============================", "",
              f"Builds at commit {arguments.commit}. Slacks in ps from sign-off's timing of",
              "every endpoint, output checks included; TNS sums the negative slacks.", "",
-             "=================  =====  ======  =========  =========  ========  ========",
-             "Configuration      Mode   Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS",
-             "=================  =====  ======  =========  =========  ========  ========"]
+             "==================  =====  ======  =========  =========  ========  ========",
+             "Configuration       Mode   Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS",
+             "==================  =====  ======  =========  =========  ========  ========"]
     try:
         verdicts = []
         for level in LEVELS:
@@ -84,9 +84,9 @@ def main():
                         found = slacks(config, mode, corner)
                         tns = {kind: sum(value for value in values if value < 0)
                                for kind, values in found.items()}
-                        lines.append(f"{config:<17}  {mode:<5}  {corner:<6}  {min(found['setup']):>9.1f}  "
+                        lines.append(f"{config:<18}  {mode:<5}  {corner:<6}  {min(found['setup']):>9.1f}  "
                                      f"{tns['setup']:>9.1f}  {min(found['hold']):>8.1f}  {tns['hold']:>8.1f}")
-        lines += ["=================  =====  ======  =========  =========  ========  ========", "",
+        lines += ["==================  =====  ======  =========  =========  ========  ========", "",
                   "==============  =========  =====  =======  =====  =======  =======",
                   "Level           Instances  Added  Resized  Moved  Removed  Changed",
                   "==============  =========  =====  =======  =====  =======  ======="]

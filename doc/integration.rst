@@ -105,12 +105,11 @@ until that reload has completed, and can still read 1 for a few ``pclk``
 cycles after ``s_axis_tready`` rises.
 
 The clock tree of the cluster starts at the ``clk`` and ``pclk`` pins, and
-the chip balances its 16 clusters against the insertion delays below. They
-were measured with OpenROAD on the routed databases of the base revision,
-the partition built at commit aadf564 and the cluster at a9173d2, each with
-its extracted parasitics. Each session loaded one corner and the
-functional constraints, which drive every pin, the clock pins included,
-from a BUFx2. The following table gives the clock arrival at the register
+the chip balances its 16 clusters against the insertion delays below.
+They come from ``make hold-report`` on the routed databases of the base
+revision, built by ``make signoff`` at commit a483d29, each read with its
+extracted parasitics in a session with one corner and the flow's
+constraints. The following table gives the clock arrival at the register
 clock pins, late at SS and early at FF, and the skew between the earliest
 and the latest register. The partition clocks in the cluster are the
 arrival at each instance's ``clk`` pin plus the insertion delay of the
@@ -121,15 +120,17 @@ early at FF), so they are estimates.
 Clock and sinks                    Count  SS late, min/mean/max    SS skew   FF early, min/mean/max   FF skew
                                           (ps)                     (ps)      (ps)                     (ps)
 =================================  =====  =======================  ========  =======================  ========
-cluster ``clk``, registers         5,802  416.4 / 446.8 / 482.5    66.1      209.4 / 229.5 / 260.9    51.5
-cluster ``clk``, partition clocks  4      437.3 / 439.3 / 441.3    4.1       197.1 / 199.0 / 200.7    3.6
-cluster ``pclk``, registers        143    169.3 / 173.2 / 177.6    8.4       80.7 / 83.5 / 86.8       6.1
+cluster ``clk``, registers         5,802  397.9 / 433.5 / 496.7    98.8      202.4 / 222.2 / 253.7    51.3
+cluster ``clk``, partition clocks  4      415.5 / 418.1 / 421.1    5.6       180.4 / 182.6 / 185.2    4.8
+cluster ``pclk``, registers        143    166.4 / 169.4 / 172.8    6.3       79.2 / 81.5 / 84.0       4.8
 partition ``clk``, registers       4,814  267.6 / 300.2 / 329.2    61.5      146.4 / 165.1 / 183.7    37.4
 =================================  =====  =======================  ========  =======================  ========
 
 The port budgets of section 4 count from the mean clock arrival at the
 registers, where each register's arrival is taken midway between early
-and late. The following table gives that mean at each corner and how far
+and late. The following table, measured on the rebuild before (partition
+at aadf564, cluster at a9173d2) and not yet again, gives that mean at each
+corner and how far
 the registers on port paths lie from it, also midway between early and
 late. The registers on port paths are those with a timed path from an
 input pin or to an output pin, the clock pins excepted. Clock gates are
@@ -146,7 +147,7 @@ partition ``clk``  registers         316    275.3    -15.1 to +18.3  181.3    -1
 =================  ================  =====  =======  ==============  =======  ==============
 
 The clock tree arcs of the cluster's Liberty views do not give these
-delays and should not be used to balance the clusters. For ``clk`` at FF
+delays (read on the views of the rebuild at a9173d2) and should not be used to balance the clusters. For ``clk`` at FF
 they read 188.5 ps as the minimum and 84.5 ps as the maximum, and at SS
 104.9 ps and 438.0 ps. The ECO revision's delays are measured the same way
 on its own routed databases.
@@ -374,5 +375,9 @@ case.
 The following points are open for integration:
 
 - the monitor's pin list, and with it its ports and supply (section 7);
-- the clock insertion delays of the ECO revision (section 3);
-- the ECO revision at 1.100 GHz.
+- the clock insertion delays of the ECO revision (section 3), which were
+  not measured again; its round left the clock tree as it was;
+- the ECO revision at 1.100 GHz, which is built and meets timing at
+  0.909 ns but is not signed off: its partition's database is the base's,
+  and the sign-off command's frozen check does not accept a start equal to
+  the final layout.

@@ -894,4 +894,7 @@ The following points are not settled by this specification:
 
 - the monitor's pin list, and with it the monitor's signal and supply
   connection (section 6.3);
-- the ECO revision and its SLVT count (sections 7.3 and 8).
+- the ECO revision's sign-off (section 8): it meets 0.909 ns at both
+  levels, but its partition's round changed nothing, and the sign-off
+  command's frozen check does not accept a start equal to the final
+  layout.

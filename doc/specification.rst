@@ -751,7 +751,9 @@ SLVT cells may be at most 28% of the cells of each level in both revisions.
 The base is kept at or under 25%, so that an ECO that turns all of its 3%
 of changed instances into SLVT still stays within 28%. LVT is unrestricted.
 On the placed databases the project's count (``make own-counts``) gives
-6.79% SLVT in the partition and 3.66% at the top.
+6.79% SLVT in the partition and 3.66% at the top. On the routed databases
+of the clean rebuild it gives 5.31% and 3.41%, and on the ECO revision
+5.31% and 3.43%.
 
 An ECO may add, resize or move at most 3% of the instances of each level.
 At the placed sizes that is about 680 instances in the partition and 570 at

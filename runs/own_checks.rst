@@ -63,7 +63,21 @@ The ECO revision has its own target, ``make signoff-own-eco``: scan shift
 on its netlists, flat timing at 0.909 ns, the SLVT share against 28%, and
 ``own-eco-changes`` (eco_changes.py), which counts the instances that each
 level's round added, resized, moved or removed against 3% of its base and
-fails if any macro moved.
+fails if any macro moved. Its run on the ECO rounds of the clean rebuild
+(runs/eco_rounds.rst), after their sign-off runs, passed all four:
+
+.. code-block:: text
+
+   PASS  scan_flush gbdt_cluster  36 chains, 25192 scan flops, lengths 137 to 1933
+   PASS  flat_timing gbdt_cluster  setup WNS 29.5 ps, hold WNS 7.7 ps over 4 mode and corner runs
+   PASS  cell_counts  110652 placed cells over all levels (target 108000), 129684 routed, SLVT 5.31% partition, 3.43% top (at most 28%, eco)
+   PASS  eco_changes gbdt_partition  0 of 28877 base instances changed (0.00%, at most 3%): 0 added, 0 resized, 0 moved, 0 removed; macros moved 0
+   PASS  eco_changes gbdt_cluster  42 of 26215 base instances changed (0.16%, at most 3%): 38 added, 4 resized, 0 moved, 0 removed; macros moved 0
+
+The self-test has two cases for the change check, a copy of the
+partition with 3.5% of its cells swapped to another threshold and one with
+a leaf bank moved by 1 um; both were caught. The self-test as a whole was
+not run again after they were added.
 
 2 Scan shift
 ============

@@ -40,6 +40,8 @@ top, tree trials to grt         global route  2bff161  n/r     +4.0 ps     0    
 partition, clean rebuild 3      signed off    2bff161  26,796  +127.5 ps   0    +12.0 ps FF  0         0            hold_buffers
 partition, make signoff         signed off    2bff161  26,796  +127.5 ps   0    +12.0 ps FF  0         0            own_checks
 top, make signoff               signed off    2bff161  22,462  +2.6 ps     0    +2.2 ps FF   0         0            own_checks
+partition, ECO round            open          2bff161  26,796  +99.5 ps    0    +12.0 ps FF  0         0            eco_rounds
+top, ECO round                  open          2bff161  22,500  +14.8 ps    0    +7.7 ps FF   0         0            eco_rounds
 ==============================  ============  =======  ======  ==========  ===  ===========  ========  ===========  =========================
 
 The first clean rebuilds ran from a fresh checkout of commit 8f889a7, and
@@ -51,7 +53,9 @@ its partition figures are sign-off's. The runs named make signoff are
 the whole ``make signoff`` in a fresh checkout of commit a483d29 with an
 empty build/; the partition's database is the same, byte for byte, as that
 of clean rebuild 3, and the top's sign-off passed once its two stale
-pending rows were removed and its figures recorded. The setup of the tree trials is the
+pending rows were removed and its figures recorded. The ECO rounds ran on
+copies of that build, and their slack is at the ECO revision's 0.909 ns;
+their sign-off is open, as their record says. The setup of the tree trials is the
 flow's own at global routing. Cell counts are standard cells without taps
 and fill.
 

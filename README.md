@@ -47,15 +47,16 @@ partition's views, ran `signoff run` on each and then the own checks.
 - The clock trees and hold were reworked at their causes (chains linked
   by clock leaf, stranded branch buffers moved, gate branches trimmed, HB
   delay cells for hold at the top, leaves of at most 24). Hold buffers fell
-  from 4,088 to 3,294 in the partition and from 11,205 to 2,076 at the top,
-  and the routed cell count from 141,493 to 129,457.
+  from 4,088 to 3,294 in the partition and from 11,205 to 2,220 at the top,
+  and the routed cell count from 141,493 to 129,646 (runs/hold_buffers.rst).
 - Timing ECO revision at 1.100 GHz: `make partition-eco top-eco` ran one
   round of the repair stage after routing on a copy of each level's routed
   base above, in a fresh checkout of commit 0dcb341 whose build/ held
   copies of that build, and `make partition-eco-views top-eco-views` wrote
-  its views (runs/eco_rounds.rst). `signoff run --record` on both ECO
-  configurations then gave **SIGNOFF OPEN**, so the ECO revision is not
-  signed off:
+  its views (runs/eco_rounds.rst, runs/eco_timing.rst). `signoff run
+  --record` on both ECO configurations, at commits 190fc5b to 010f2bd,
+  whose changes after 0dcb341 are documents, records and pending rows, then
+  gave **SIGNOFF OPEN**, so the ECO revision is not signed off:
   - partition `gbdt_partition_eco`: 27 checks pass, setup +99.5 ps at SS
     and hold +12.0 ps at FF at 0.909 ns. The round found nothing to repair,
     so the revision's database is the base's byte for byte, and the frozen
@@ -64,8 +65,9 @@ partition's views, ran `signoff run` on each and then the own checks.
     ECO changes stands in (0 instances changed, macros in place).
   - top `gbdt_cluster_eco`: 28 checks pass, setup +14.8 ps at SS and hold
     +7.7 ps at FF at 0.909 ns, frozen ports, pins, pin order, outline,
-    clock tree and logic, 42 of 26,215 instances changed (38 hold buffers
-    added, 4 cells resized: 0.16% against 3%), routing, DRC and LVS clean,
+    clock tree and logic, 42 of 26,215 instances changed (17 slew buffers
+    and 21 hold buffers added, 4 cells resized: 0.16% against 3%), routing,
+    DRC and LVS clean,
     drop 1.16% VDD and 1.90% VSS. Its levels check is open because the
     partition's run is.
 
@@ -91,6 +93,24 @@ partition's views, ran `signoff run` on each and then the own checks.
 
 Open items:
 
+- The ECO revision is SIGNOFF OPEN at both levels: the partition's frozen
+  check cannot judge a round that changed nothing (a 'tool:' row in
+  signoff/pending), and the top's levels check follows the partition's
+  verdict. Every other check of both ECO configurations passes.
+- `make signoff` now builds and signs off both revisions with their views,
+  but it was not run as a whole from an empty build/: the base ran so at
+  a483d29, before the ECO targets existed, and the ECO rounds then ran by
+  their own targets on copies of that build.
+- The top's skew at SS late is 98.8 ps in the clean rebuild, against 66.1 ps
+  in the rebuild before, with the same tree scripts; the cause was not
+  traced (runs/hold_buffers.rst, section 6).
+- The hand-off constraints source the sign-off command's `sdc.tcl` for the
+  port budgets' reference arrival, so they do not read outside this
+  machine as they stand.
+- The top's Liberty views give clock tree arcs that disagree with timing of
+  the same database, and its abstract covers M8 and M9 whole, so the
+  monitor's supply via stacks cannot be drawn at chip level on it
+  (integration notes, sections 3 and 7).
 - The partition's skew is 61.5 ps at SS and 37.4 ps at FF (73.8 and 59.3
   before), against a target of 35 and 25 ps. The batch buffer's six gate
   branches hang on the tree's first net, 37 ps of wire from its driver,

@@ -76,8 +76,9 @@ fails if any macro moved. Its run on the ECO rounds of the clean rebuild
 
 The self-test has two cases for the change check, a copy of the
 partition with 3.5% of its cells swapped to another threshold and one with
-a leaf bank moved by 1 um; both were caught. The self-test as a whole was
-not run again after they were added.
+a leaf bank moved by 1 um. ``make signoff-own-selftest`` on the same
+build caught all 16 bad cases (``PASS  own_selftest  16 of 16 bad cases
+caught``).
 
 2 Scan shift
 ============

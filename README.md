@@ -71,6 +71,17 @@ partition's views, ran `signoff run` on each and then the own checks.
     drop 1.16% VDD and 1.90% VSS. Its levels check is open because the
     partition's run is.
 
+### Release 1.0
+
+`signoff run --release` ran on all four configurations on that build, at
+commit 010f2bd (runs/release.rst): **SIGNOFF PASS** for `gbdt_partition`
+and `gbdt_cluster`, the base revision, and SIGNOFF FAIL for
+`gbdt_partition_eco` (its frozen row, which the release bars do not
+accept open) and `gbdt_cluster_eco` (levels, on the partition's verdict).
+Release 1.0 is therefore the base revision at 1.067 GHz. The ECO revision
+at 1.100 GHz is built, meets its timing and change budget, and is handed
+over as not signed off.
+
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
 | Core clock, base, partition | 0.937 ns at SS, 5% OCV | setup +127.5 ps SS, hold +12.0 ps FF | `make signoff`, clean checkout (a483d29) |

@@ -13,7 +13,7 @@ and 1.100 GHz (timing ECO revision).
 ![Routed cluster](runs/gbdt_cluster_route.png)
 
 The picture shows the routed top (`make top-final-image` on the
-rebuild below): four partitions around the spine, the border tables at the
+base build of `make signoff` at a483d29): four partitions around the spine, the border tables at the
 west end, the ID FIFO register file at the east end, the monitor keep-out
 (red) and its M7 corridor to the south edge (orange).
 

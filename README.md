@@ -67,9 +67,8 @@ partition's views, ran `signoff run` on each and then the own checks.
     +7.7 ps at FF at 0.909 ns, frozen ports, pins, pin order, outline,
     clock tree and logic, 42 of 26,215 instances changed (17 slew buffers
     and 21 hold buffers added, 4 cells resized: 0.16% against 3%), routing,
-    DRC and LVS clean,
-    drop 1.16% VDD and 1.90% VSS. Its levels check is open because the
-    partition's run is.
+    DRC and LVS clean, drop 1.16% VDD and 1.90% VSS. Its levels check is
+    open because the partition's run is.
 
 ### Release 1.0
 
@@ -99,8 +98,8 @@ over as not signed off.
 | Static IR drop, top | 2.4% | 1.13% VDD, 1.85% VSS; 1.30% and 1.90% at the ECO clock's power | `make signoff`, clean checkout (a483d29); `--only power,ir` on the ECO configuration (160be22) |
 | DRC, LVS | clean | clean at both levels | `make signoff`, clean checkout (a483d29) |
 | Routing | clean | clean at both levels | `make signoff`, clean checkout (a483d29) |
-| Coverage | 90% lines and branches | cluster 99.2% lines, 98.7% branches; partition 100% lines, 99.2% branches | `signoff run --only bench,coverage,mutants` at both levels (116b111) |
-| Mutants | 85% all, 70% control | pass at both levels | `make signoff`, clean checkout (a483d29) |
+| Coverage | 90% lines and branches | cluster 99.2% lines, 98.8% branches; partition 100% lines, 99.3% branches | `make signoff`, clean checkout (a483d29) |
+| Mutants | 85% all, 70% control | cluster 100% and 95%; partition 96.7% and 85% | `make signoff`, clean checkout (a483d29) |
 
 Open items:
 

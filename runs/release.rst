@@ -26,3 +26,9 @@ revision does not: under the release bars an open item fails, so the
 partition's frozen row fails it, and the top's levels check fails on the
 partition's verdict. Lock reads not applicable because the checkout lay
 away from the lock's folder.
+
+A whole ``make signoff`` followed in the same checkout at commit 26d2725,
+with every stage up to date. It exited 0, with the verdicts SIGNOFF PASS for
+both base configurations, SIGNOFF OPEN for ``gbdt_partition_eco``
+(frozen) and ``gbdt_cluster_eco`` (levels), and every own check of both
+revisions passing.

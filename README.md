@@ -81,6 +81,14 @@ Release 1.0 is therefore the base revision at 1.067 GHz. The ECO revision
 at 1.100 GHz is built, meets its timing and change budget, and is handed
 over as not signed off.
 
+A last `make signoff` then ran in that checkout at commit 26d2725, on the
+same build (every stage was up to date, so it wrote the views again and
+ran the checks). It exited 0: SIGNOFF PASS for `gbdt_partition` and
+`gbdt_cluster`, SIGNOFF OPEN for `gbdt_partition_eco` (frozen) and
+`gbdt_cluster_eco` (levels), and every own check of both revisions passed
+(`make signoff-own` and `make signoff-own-eco`, figures as in
+runs/own_checks.rst).
+
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
 | Core clock, base, partition | 0.937 ns at SS, 5% OCV | setup +127.5 ps SS, hold +12.0 ps FF | `make signoff`, clean checkout (a483d29) |
@@ -107,10 +115,11 @@ Open items:
   check cannot judge a round that changed nothing (a 'tool:' row in
   signoff/pending), and the top's levels check follows the partition's
   verdict. Every other check of both ECO configurations passes.
-- `make signoff` now builds and signs off both revisions with their views,
-  but it was not run as a whole from an empty build/: the base ran so at
-  a483d29, before the ECO targets existed, and the ECO rounds then ran by
-  their own targets on copies of that build.
+- `make signoff` builds and signs off both revisions with their views, but
+  it was not run as a whole from an empty build/: the base ran so at
+  a483d29, before the ECO targets existed, the ECO rounds then ran by their
+  own targets on copies of that build, and the last whole `make signoff`
+  found every stage up to date.
 - The top's skew at SS late is 98.8 ps in the clean rebuild, against 66.1 ps
   in the rebuild before, with the same tree scripts; the cause was not
   traced (runs/hold_buffers.rst, section 6).

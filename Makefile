@@ -254,24 +254,11 @@ pin-docs: $(PARTITION_STAMPS)/final.done $(TOP_STAMPS)/final.done flow/common/pi
 # ============================================================================
 
 # Both revisions of every level from their sources to GDS and views, the
-# sign-off command on each, then the project's own checks. The partition
-# runs first in each revision, because the top is routed on its views and
-# the top's levels and drop checks read its report.
-SIGNOFF_CONFIGS = gbdt_partition gbdt_cluster gbdt_partition_eco gbdt_cluster_eco
-
+# sign-off command on each, then the project's own checks, with independent
+# steps side by side (flow/common/signoff_all.sh gives the order).
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory partition-final partition-views
-	$(MAKE) --no-print-directory top-final top-views
-	$(MAKE) --no-print-directory partition-eco partition-eco-views
-	$(MAKE) --no-print-directory top-eco top-eco-views
-	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml --out build/signoff/$$config || status=1; \
-	done; \
-	$(MAKE) --no-print-directory signoff-own || status=1; \
-	$(MAKE) --no-print-directory signoff-own-eco || status=1; \
-	exit $$status
+	MAKE='$(MAKE)' flow/common/signoff_all.sh
 
 # ============================================================================
 # Continuous integration

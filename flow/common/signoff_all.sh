@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff_all.sh : both revisions of both levels, from sources to views, the
+# sign-off command on each configuration, then the project's own checks
+# ============================================================================
+# Called by 'make signoff'. Steps that do not depend on each other run side
+# by side, each with its log under build/make-logs/:
+#   1. partition (base): build and views
+#   2. top (base): build and views          | partition ECO round and views,
+#                                           | then signoff on both partitions
+#   3. top ECO round and views              | signoff on the base top, then
+#                                           | the base's own checks
+#   4. signoff on the ECO top, then the ECO revision's own checks
+# The top is routed on the partition's views, and the top's levels and drop
+# checks read the partition's sign-off report, so each top's sign-off runs
+# after its partition's. Every step runs even when an earlier one fails; the
+# exit status is 1 if any step failed.
+set -u
+MAKE=${MAKE:-make}
+logs=build/make-logs
+mkdir -p "$logs"
+status=0
+
+# step NAME COMMAND... : run one step with its log; record its exit status
+step() {
+  local name=$1; shift
+  local start=$SECONDS
+  "$@" > "$logs/$name.log" 2>&1
+  local rc=$?
+  echo "$name: exit $rc after $(( (SECONDS - start) / 60 )) min (log $logs/$name.log)"
+  echo "$rc" > "$logs/$name.rc"
+  return $rc
+}
+
+# wait_all PID... : wait for background branches; fail if any failed
+wait_all() {
+  local pid
+  for pid in "$@"; do wait "$pid" || status=1; done
+}
+
+m() { $MAKE --no-print-directory "$@"; }
+s() { signoff run "signoff/$1.toml" --out "build/signoff/$1"; }
+
+# 1
+step partition m partition-final partition-views || status=1
+
+# 2
+step top m top-final top-views & a=$!
+{ r=0
+  step partition_eco m partition-eco partition-eco-views || r=1
+  step signoff_gbdt_partition s gbdt_partition || r=1
+  step signoff_gbdt_partition_eco s gbdt_partition_eco || r=1
+  exit $r; } & b=$!
+wait_all $a $b
+
+# 3
+step top_eco m top-eco top-eco-views & a=$!
+{ r=0
+  step signoff_gbdt_cluster s gbdt_cluster || r=1
+  step own m signoff-own || r=1
+  exit $r; } & b=$!
+wait_all $a $b
+
+# 4
+step signoff_gbdt_cluster_eco s gbdt_cluster_eco || status=1
+step own_eco m signoff-own-eco || status=1
+
+# verdicts
+for config in gbdt_partition gbdt_cluster gbdt_partition_eco gbdt_cluster_eco; do
+  echo "$config: $(tail -n 1 "$logs/signoff_$config.log" 2>/dev/null || echo 'no log')"
+done
+exit $status

@@ -174,8 +174,6 @@ partition-views: $(PARTITION_STAMPS)/final.done flow/common/write_views.tcl
 	cp $(VIEWS_RESULTS)/6_final.gds  $(VIEWS_DIR)/gbdt_partition.gds
 	cp $(VIEWS_RESULTS)/6_final.v    $(VIEWS_DIR)/gbdt_partition.v
 	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/gbdt_partition.spef
-	cp $(sort constraints/gbdt_partition.sdc constraints/gbdt_partition_func.sdc \
-	  constraints/gbdt_partition_shift.sdc $(VIEWS_SDC)) $(VIEWS_DIR)/
 
 # ============================================================================
 # Partition reports and checks

@@ -46,7 +46,17 @@ committed. ``make partition-views`` and ``make top-views`` write the views
 of each level into ``build/<level>/views``. An ECO revision's views are
 written by the same targets from its own results folder, given with
 ``VIEWS_RESULTS``, ``VIEWS_DIR`` and ``VIEWS_SDC``, and for the cluster
-also ``VIEWS_PARTITION``, the partition views that it was built on. ``make pin-docs`` writes the partition's pin order and
+also ``VIEWS_PARTITION``, the partition views that it was built on. ``make
+handoff-sdc`` writes the constraints of each mode into the four view
+folders as ``<level>_func.sdc`` and ``<level>_shift.sdc``. The project's
+own SDCs budget the ports against the layout's mean register clock
+arrival through a procedure of the sign-off tool; the hand-off SDCs are
+OpenSTA's ``write_sdc`` of those constraints read on the routed database,
+so they hold only standard commands, and each port delay names the
+register clock pin that it counts from (``-reference_pin``). Each is then
+read alone in a session of its own, and the target fails unless every
+port's worst setup and hold slack is the same as with the project's SDC.
+``make pin-docs`` writes the partition's pin order and
 the cluster's pin list as the documents "Carthage-GBDT partition: pin
 order" and "Carthage-GBDT cluster: pin list". Each revision provides the
 views in the following table.

@@ -108,3 +108,56 @@ top-eco-views: $(TOP_ECO_STAMPS)/eco.done
 	  VIEWS_PARTITION=$(PARTITION_ECO)/views
 
 eco: partition-eco top-eco
+
+# ============================================================================
+# Hand-off constraints
+# ============================================================================
+
+# SDC by mode for each view folder: the project's constraints read on the
+# routed database and written by OpenSTA, then read back alone in a session
+# of their own, which fails unless every port's slack is the same.
+# $(1) level, $(2) build folder, $(3) mode:sdc list, $(4) partition views
+handoff_sdc = for entry in $(3); do \
+    mode=$${entry%%:*}; sdc=$${entry\#*:}; out=$(CURDIR)/build/$(2)/views/$(1)_$$mode.sdc; \
+    for step in write verify; do \
+      $(call orfs,$(1),,$(2)) run CORNERS=slow HANDOFF_STEP=$$step \
+        HANDOFF_RESULTS=$(CURDIR)/build/$(2)/results HANDOFF_SDC=$(CURDIR)/$$sdc HANDOFF_OUT=$$out \
+        $(if $(4),PARTITION_VIEWS=$(CURDIR)/$(4)) \
+        RUN_SCRIPT=$(CURDIR)/flow/common/write_handoff_sdc.tcl \
+        RUN_LOG_NAME_STEM=7_handoff_$${mode}_$$step || exit 1; \
+    done; \
+  done
+
+.PHONY: handoff-sdc partition-handoff-sdc top-handoff-sdc partition-eco-handoff-sdc top-eco-handoff-sdc
+partition-handoff-sdc:
+	$(call handoff_sdc,gbdt_partition,gbdt_partition, \
+	  func:constraints/gbdt_partition_func.sdc shift:constraints/gbdt_partition_shift.sdc)
+top-handoff-sdc:
+	$(call handoff_sdc,gbdt_cluster,gbdt_cluster, \
+	  func:constraints/gbdt_cluster_func.sdc shift:constraints/gbdt_cluster_shift.sdc,build/gbdt_partition/views)
+partition-eco-handoff-sdc:
+	$(call handoff_sdc,gbdt_partition,gbdt_partition_eco, \
+	  func:constraints/gbdt_partition_eco_func.sdc shift:constraints/gbdt_partition_shift.sdc)
+top-eco-handoff-sdc:
+	$(call handoff_sdc,gbdt_cluster,gbdt_cluster_eco, \
+	  func:constraints/gbdt_cluster_eco_func.sdc shift:constraints/gbdt_cluster_shift.sdc,build/gbdt_partition_eco/views)
+handoff-sdc: partition-handoff-sdc top-handoff-sdc partition-eco-handoff-sdc top-eco-handoff-sdc
+
+# The comparison seen to fail: a copy of the partition's functional hand-off
+# SDC with the setup budget of result_credit raised from 300 to 600 ps must
+# be refused.
+.PHONY: handoff-sdc-selftest
+handoff-sdc-selftest:
+	rm -rf build/handoff_selftest && mkdir -p build/handoff_selftest
+	sed 's/^\(set_input_delay\) 300\.0000 \(.*-max.*result_credit\)/\1 600.0000 \2/' \
+	  build/gbdt_partition/views/gbdt_partition_func.sdc > build/handoff_selftest/bad.sdc
+	! cmp -s build/handoff_selftest/bad.sdc build/gbdt_partition/views/gbdt_partition_func.sdc
+	cp build/gbdt_partition/views/gbdt_partition_func.sdc.slack build/handoff_selftest/bad.sdc.slack
+	if $(call orfs,gbdt_partition) run CORNERS=slow HANDOFF_STEP=verify \
+	    HANDOFF_RESULTS=$(CURDIR)/$(PARTITION_RESULTS) HANDOFF_OUT=$(CURDIR)/build/handoff_selftest/bad.sdc \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/write_handoff_sdc.tcl RUN_LOG_NAME_STEM=7_handoff_selftest \
+	    > build/handoff_selftest/verify.log 2>&1; then \
+	  echo "handoff sdc self-test: the altered SDC was accepted"; exit 1; \
+	else \
+	  grep "handoff sdc:" build/handoff_selftest/verify.log; echo "handoff sdc self-test: the altered SDC was refused"; \
+	fi

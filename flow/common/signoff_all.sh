@@ -10,7 +10,8 @@
 #                                           | then signoff on both partitions
 #   3. top ECO round and views              | signoff on the base top, then
 #                                           | the base's own checks
-#   4. signoff on the ECO top, then the ECO revision's own checks
+#   4. hand-off SDCs of all four view folders | signoff on the ECO top, then
+#                                           | the ECO revision's own checks
 # The top is routed on the partition's views, and the top's levels and drop
 # checks read the partition's sign-off report, so each top's sign-off runs
 # after its partition's. Every step runs even when an earlier one fails; the
@@ -62,8 +63,12 @@ step top_eco m top-eco top-eco-views & a=$!
 wait_all $a $b
 
 # 4
-step signoff_gbdt_cluster_eco s gbdt_cluster_eco || status=1
-step own_eco m signoff-own-eco || status=1
+step handoff_sdc m handoff-sdc handoff-sdc-selftest & a=$!
+{ r=0
+  step signoff_gbdt_cluster_eco s gbdt_cluster_eco || r=1
+  step own_eco m signoff-own-eco || r=1
+  exit $r; } & b=$!
+wait_all $a $b
 
 # verdicts
 for config in gbdt_partition gbdt_cluster gbdt_partition_eco gbdt_cluster_eco; do

@@ -295,5 +295,3 @@ top-views: $(TOP_STAMPS)/final.done flow/common/write_views.tcl flow/gbdt_cluste
 	cp $(VIEWS_RESULTS)/6_final.gds  $(VIEWS_DIR)/gbdt_cluster.gds
 	cp $(VIEWS_RESULTS)/6_final.v    $(VIEWS_DIR)/gbdt_cluster.v
 	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/gbdt_cluster.spef
-	cp $(sort constraints/gbdt_cluster.sdc constraints/gbdt_cluster_func.sdc \
-	  constraints/gbdt_cluster_shift.sdc $(VIEWS_SDC)) $(VIEWS_DIR)/

@@ -234,6 +234,18 @@ hold-report: $(PARTITION_STAMPS)/final.done $(TOP_STAMPS)/final.done
 	  done; \
 	done
 
+# Clock offsets of the registers on port paths from their clock's mean
+# arrival, of both routed levels at SS and FF, one corner in each session.
+.PHONY: port-offsets
+port-offsets: $(PARTITION_STAMPS)/final.done $(TOP_STAMPS)/final.done
+	for corner in slow fast; do \
+	  for level in gbdt_partition gbdt_cluster; do \
+	    STAGE_DB=6_final.odb $(call orfs,$$level) run CORNERS=$$corner \
+	      RUN_SCRIPT=$(CURDIR)/flow/common/report_port_offsets.tcl \
+	      RUN_LOG_NAME_STEM=6_port_offsets_$$corner || exit 1; \
+	  done; \
+	done
+
 # ============================================================================
 # Pin documents
 # ============================================================================

@@ -138,21 +138,25 @@ partition ``clk``, registers       4,814  267.6 / 300.2 / 329.2    61.5      146
 
 The port budgets of section 4 count from the mean clock arrival at the
 registers, where each register's arrival is taken midway between early
-and late. The following table, measured on the rebuild before (partition
-at aadf564, cluster at a9173d2) and not yet again, gives that mean at each
-corner and how far
-the registers on port paths lie from it, also midway between early and
-late. The registers on port paths are those with a timed path from an
-input pin or to an output pin, the clock pins excepted. Clock gates are
-not counted.
+and late. The following table comes from ``make port-offsets`` on the
+routed databases of the base revision, built by ``make signoff`` at
+commit COMMIT_TBD, each read with its extracted parasitics and the
+functional constraints in a session with one corner. It gives that mean
+at each corner and how far the registers on port paths lie from it, also
+midway between early and late. The registers on port paths are those
+with a timed path from an input pin or to an output pin, the clock pins
+excepted. Clock gates are not counted. A partition clock adds the view's
+maximum insertion delay to the late arrival at the instance's ``clk`` pin
+and its minimum to the early one (302.5 and 180.5 ps at SS, 206.5 and
+113.9 ps at FF).
 
 =================  ================  =====  =======  ==============  =======  ==============
 Clock              Registers on      Count  SS mean  SS offset       FF mean  FF offset
                    port paths               (ps)     (ps)            (ps)     (ps)
 =================  ================  =====  =======  ==============  =======  ==============
-cluster ``clk``    top registers     659    412.1    -26.6 to +33.2  249.0    -22.5 to +22.8
-cluster ``clk``    partition clocks  4      412.1    -45.1 to -41.2  249.0    +0.5 to +4.3
-cluster ``pclk``   top registers     60     161.0    -2.9 to +1.5    90.3     -2.5 to +1.5
+cluster ``clk``    top registers     659    399.7    -30.0 to +28.6  241.1    -21.9 to +23.9
+cluster ``clk``    partition clocks  4      399.7    -53.4 to -48.1  241.1    -9.4 to -4.3
+cluster ``pclk``   top registers     60     157.3    -2.4 to +2.7    88.1     -2.4 to +2.4
 partition ``clk``  registers         316    275.3    -15.1 to +18.3  181.3    -11.9 to +21.5
 =================  ================  =====  =======  ==============  =======  ==============
 
@@ -208,11 +212,12 @@ are timed with a BUFx2 driver and a 5 fF load.
 5 Power
 =======
 
-The cluster carries power on M8 and M9, and its supply pins are on M9. Its
-signals use M1 to M7, so no chip routing may cross it. The chip's bumps
-must feed each rail on a grid of at most 40 um pitch, which is about 50
-feed points per rail over the 203.69 x 410.13 um die. The cluster's IR
-analysis feeds the grid at those points, on the M9 straps under each bump.
+The cluster carries power on M8 and M9, and its supply pins are on M9,
+with M8 shapes over the monitor keep-out (section 7). Its signals use M1
+to M7, so no chip routing may cross it. The chip's bumps must feed each
+rail on a grid of at most 40 um pitch, which is about 50 feed points per
+rail over the 203.69 x 410.13 um die. The cluster's IR analysis feeds the
+grid at those points, on the M9 straps under each bump.
 
 Static IR drop is at most 3% per rail from the feed points to the cells,
 shared 2.4% in the top's grid and 0.6% inside the partitions. Drop in the
@@ -297,15 +302,20 @@ M9     VSS   x = 63.2 to 64.8 and 73.2 to 74.8
 =====  ====  =======================================================
 
 The monitor takes its supply from the M8 straps through via stacks placed
-inside the keep-out. The abstract gives only the M9 straps as supply pins
-and covers M8 and M9 whole, so these via stacks can be drawn in the
-cluster's layout but not at chip level on the abstract.
+inside the keep-out. The abstract leaves M8 open over the keep-out's
+routing blockage, at x = 55.379 to 80.396 um and y = 192.563 to
+217.573 um, and gives the parts of the M8 straps inside that box as M8
+shapes of the VDD and VSS pins, in a port of their own beside the M9
+straps. These are the two VDD and three VSS straps of the table, each cut
+to the 25.017 um width of the box. A via stack can therefore be drawn at
+chip level from the monitor to an M8 pin shape. Nothing else of the
+cluster lies on M8 in the box, and M9 stays covered over the whole
+cluster.
 
 The monitor's connection is open. Its pin list is not known, so the cluster
-has no port for it and no supply pin in the keep-out. Once the pin list is
-given, the ports are added on the south edge and the corridor is used for
-them. Until then the monitor cannot be placed and connected, and the power
-manager has no path to it.
+has no port for it. Once the pin list is given, the ports are added on the
+south edge and the corridor is used for them. Until then the monitor cannot
+be placed and connected, and the power manager has no path to it.
 
 8 Loading a model and scoring
 =============================

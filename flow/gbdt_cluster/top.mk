@@ -279,7 +279,8 @@ TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $$(PARTITION_VIEWS)/gbdt_
 
 # The abstract covers every layer whole. open_abstract.py cuts the monitor
 # keep-out and its corridor out of it again, from the database's own
-# obstructions, and checks the result.
+# obstructions, opens M8 over the keep-out with the supply straps there as
+# pin shapes, and checks the result.
 top-views: $(TOP_STAMPS)/final.done flow/common/write_views.tcl flow/gbdt_cluster/open_abstract.py
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	for corner in slow typical fast; do \

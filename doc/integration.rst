@@ -140,7 +140,7 @@ The port budgets of section 4 count from the mean clock arrival at the
 registers, where each register's arrival is taken midway between early
 and late. The following table comes from ``make port-offsets`` on the
 routed databases of the base revision, built by ``make signoff`` at
-commit COMMIT_TBD, each read with its extracted parasitics and the
+commit 82b648c, each read with its extracted parasitics and the
 functional constraints in a session with one corner. It gives that mean
 at each corner and how far the registers on port paths lie from it, also
 midway between early and late. The registers on port paths are those

@@ -287,8 +287,11 @@ top         2,220         397.9 / 433.5 / 496.7, 98.8            202.4 / 222.2 /
 
 The top's skew at SS late is 98.8 ps against 66.1 ps in section 5, with
 the same scripts and settings except the keep-out's routing blockage,
-whose edges moved out by up to 17 nm. The cause was not traced. Sign-off
-passes with it: setup +2.6 ps at SS and hold +2.2 ps at FF.
+whose edges moved out by up to 17 nm. Sign-off passes with it: setup
++2.6 ps at SS and hold +2.2 ps at FF. The two-revision ``make signoff`` at
+82b648c gave the same arrivals to 0.1 ps, and "Top clock skew at SS,
+traced" gives the cause: the routed nets around the stage-1 binarizer's
+clock gate, which stands at the keep-out's south-west corner.
 
 7 Not covered
 =============

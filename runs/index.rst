@@ -42,6 +42,10 @@ partition, make signoff         signed off    2bff161  26,796  +127.5 ps   0    
 top, make signoff               signed off    2bff161  22,462  +2.6 ps     0    +2.2 ps FF   0         0            own_checks
 partition, ECO round            open          2bff161  26,796  +99.5 ps    0    +12.0 ps FF  0         0            eco_rounds
 top, ECO round                  open          2bff161  22,500  +14.8 ps    0    +7.7 ps FF   0         0            eco_rounds
+partition, two revisions        signed off    2bff161  26,796  +127.5 ps   0    +12.0 ps FF  0         0            release
+top, two revisions              signed off    2bff161  22,462  +2.6 ps     0    +2.2 ps FF   0         0            release
+partition, ECO, two revisions   open          2bff161  26,796  +99.5 ps    0    +12.0 ps FF  0         0            release
+top, ECO, two revisions         open          2bff161  22,500  +14.8 ps    0    +7.7 ps FF   0         0            release
 ==============================  ============  =======  ======  ==========  ===  ===========  ========  ===========  =========================
 
 The first clean rebuilds ran from a fresh checkout of commit 8f889a7, and
@@ -55,7 +59,11 @@ empty build/; the partition's database is the same, byte for byte, as that
 of clean rebuild 3, and the top's sign-off passed once its two stale
 pending rows were removed and its figures recorded. The ECO rounds ran on
 copies of that build, and their slack is at the ECO revision's 0.909 ns;
-their sign-off is open, as their record says. The setup of the tree trials is the
+their sign-off is open, as their record says. The runs named two
+revisions are one whole ``make signoff`` at commit 82b648c, in a fresh
+checkout with an empty build/ and HOME, which built both revisions of
+both levels and signed them off; every sign-off figure repeats the
+runs before it. The setup of the tree trials is the
 flow's own at global routing. Cell counts are standard cells without taps
 and fill.
 

@@ -78,7 +78,7 @@ $(eval $(call stage_key,gbdt_partition,cts, \
   flow/common/detach_macro_clocks.tcl flow/common/clock_taps.tcl \
   flow/common/cts_done.tcl flow/common/set_rc.tcl constraints/gbdt_partition.sdc \
   scripts/scan/order_chains_by_leaf.tcl flow/common/relocate_clock_buffers.tcl \
-  flow/common/feed_clock_cells.tcl flow/common/balance_gates.tcl, \
+  flow/common/feed_clock_cells.tcl flow/common/balance_gates.tcl flow/common/clock_tree_procs.tcl, \
   place,$(PARTITION_RESULTS)/4_cts.odb))
 
 $(PARTITION_STAMPS)/cts.done: $(PARTITION_STAMPS)/cts.key
@@ -93,10 +93,14 @@ partition-cts: $(PARTITION_STAMPS)/cts.done
 # Partition routing
 # ============================================================================
 
-$(eval $(call stage_key,gbdt_partition,global_route,, \
+$(eval $(call stage_key,gbdt_partition,global_route, \
+  flow/common/balance_after_global_route.tcl flow/common/balance_gates.tcl \
+  flow/common/clock_tree_procs.tcl, \
   cts,$(PARTITION_RESULTS)/5_1_grt.odb))
 
 $(PARTITION_STAMPS)/global_route.done: $(PARTITION_STAMPS)/global_route.key
+	$(call orfs,gbdt_partition) run RUN_SCRIPT=$(CURDIR)/flow/common/balance_after_global_route.tcl \
+	  RUN_LOG_NAME_STEM=5_0_clock_balance
 	$(call orfs,gbdt_partition) do-5_1_grt
 	touch $@
 
@@ -232,6 +236,22 @@ hold-report: $(PARTITION_STAMPS)/final.done $(TOP_STAMPS)/final.done
 	      RUN_SCRIPT=$(CURDIR)/flow/common/report_hold_buffers.tcl \
 	      RUN_LOG_NAME_STEM=6_hold_buffers_$$corner || exit 1; \
 	  done; \
+	done
+
+# Register clock arrivals by clock-gate branch, late at SS and early at FF,
+# of one level's database with the parasitics named, for example
+#   make clock-trace TRACE_LEVEL=gbdt_cluster TRACE_DB=5_1_grt.odb TRACE_PARASITICS=global_route
+# The database must exist. The target never builds a stage.
+TRACE_LEVEL       ?= gbdt_cluster
+TRACE_DB          ?= 5_1_grt.odb
+TRACE_PARASITICS  ?= global_route
+.PHONY: clock-trace
+clock-trace:
+	test -e build/$(TRACE_LEVEL)/results/$(TRACE_DB)
+	for corner in slow fast; do \
+	  STAGE_DB=$(TRACE_DB) TRACE_PARASITICS=$(TRACE_PARASITICS) $(call orfs,$(TRACE_LEVEL)) run \
+	    CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/common/trace_clock_tree.tcl \
+	    RUN_LOG_NAME_STEM=clock_trace_$(basename $(TRACE_DB))_$(TRACE_PARASITICS)_$$corner || exit 1; \
 	done
 
 # Clock offsets of the registers on port paths from their clock's mean

@@ -112,6 +112,11 @@ export HOLD_SLACK_MARGIN      = 15
 
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_start.tcl
 
+# The gate branches and the trunk delay are trimmed again on the routing
+# guides, from the net below the trunk chain.
+export CLOCK_TREE_ROOT   = clk_core
+export TRUNK_BALANCE_TCL = $(TOP_FLOW)/balance_trunk.tcl
+
 # The repair after global routing aims 20% inside the slew limit. Without a
 # margin, 141 pins broke the limit at SS once the routed wires were
 # extracted, among them scan-out ports behind long repeater runs.

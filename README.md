@@ -19,6 +19,11 @@ west end, the ID FIFO register file at the east end, the monitor keep-out
 
 ## Status
 
+The clock-tree stages of both levels changed after commit 2aa583d (gate
+branches of their own, leaf trimming, a second balance on global-routing
+parasitics). The figures below come from the flow before that change, and
+no build of the changed flow has completed yet.
+
 The base revision is **signed off** at both levels. The ECO revision is
 built, meets its timing and change budget, and is **not signed off**.
 

@@ -4,9 +4,9 @@
 
 # Run one corner per session (CORNERS=slow or CORNERS=fast). STAGE_DB names
 # the database under RESULTS_DIR and TRACE_PARASITICS how its wires are
-# estimated: placement (set_rc.tcl, clock wires on M5), global_route (the
-# routing guides, routed again in this session if the database holds none)
-# or spef (the extracted file beside the database).
+# estimated: placement (set_rc.tcl, clock wires on M5), global_route (routed
+# globally again in this session) or spef (the extracted file beside the
+# database).
 set project [file normalize [file join [file dirname [info script]] ../..]]
 set stage_db $::env(STAGE_DB)
 set stem [file rootname $stage_db]
@@ -45,14 +45,10 @@ switch $parasitics {
     estimate_parasitics -placement
   }
   global_route {
-    # Guides saved with the database are read back. A database saved
-    # without them is routed again with the flow's layer adjustments.
-    set guides [file join $::env(RESULTS_DIR) route.guide]
-    if {[file readable $guides]} {
-      read_guides $guides
-    } else {
-      source $::env(SCRIPTS_DIR)/global_route.tcl
-    }
+    # Guides read back give no parasitics (GRT-0008), so the database is
+    # routed again with the flow's settings.
+    pin_access
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
     estimate_parasitics -global_routing
   }
   spef {

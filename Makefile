@@ -220,6 +220,7 @@ clean-partition:
 
 -include flow/gbdt_cluster/top.mk
 -include flow/common/eco.mk
+-include flow/common/views_check.mk
 -include scripts/checks/checks.mk
 
 # ============================================================================

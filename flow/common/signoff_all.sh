@@ -11,7 +11,8 @@
 #   3. top ECO round and views              | signoff on the base top, then
 #                                           | the base's own checks
 #   4. hand-off SDCs of all four view folders | signoff on the ECO top, then
-#                                           | the ECO revision's own checks
+#      and the Liberty views timed against   | the ECO revision's own checks
+#      their databases                       |
 # The top is routed on the partition's views, and the top's levels and drop
 # checks read the partition's sign-off report, so each top's sign-off runs
 # after its partition's. Every step runs even when an earlier one fails; the
@@ -63,7 +64,10 @@ step top_eco m top-eco top-eco-views & a=$!
 wait_all $a $b
 
 # 4
-step handoff_sdc m handoff-sdc handoff-sdc-selftest & a=$!
+{ r=0
+  step handoff_sdc m handoff-sdc handoff-sdc-selftest || r=1
+  step views_check m views-check views-check-selftest || r=1
+  exit $r; } & a=$!
 { r=0
   step signoff_gbdt_cluster_eco s gbdt_cluster_eco || r=1
   step own_eco m signoff-own-eco || r=1

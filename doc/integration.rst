@@ -160,11 +160,20 @@ cluster ``pclk``   top registers     60     157.3    -2.4 to +2.7    88.1     -2
 partition ``clk``  registers         316    275.3    -15.1 to +18.3  181.3    -11.9 to +21.5
 =================  ================  =====  =======  ==============  =======  ==============
 
-The clock tree arcs of the cluster's Liberty views do not give these
-delays (read on the views of the rebuild at a9173d2) and should not be used to balance the clusters. For ``clk`` at FF
-they read 188.5 ps as the minimum and 84.5 ps as the maximum, and at SS
-104.9 ps and 438.0 ps. The ECO revision's delays are measured the same way
-on its own routed databases.
+Views written before commit 8870b22 give clock tree arcs that do not
+match these delays (for ``clk`` at FF a minimum of 188.5 ps over a maximum
+of 84.5 ps), and must not be used to balance the clusters. OpenSTA's
+``write_timing_model`` chose the earliest and latest sink by their whole
+latency, a partition's own tree included, but wrote only the wire to that
+sink's pin, and it left out the constraints' 5% derates. From commit
+8870b22 every arc of a view is measured on the routed database in the
+session that writes it, and ``make views-check`` times each view in a
+wrapper against its database under one validation SDC, port by port,
+within 3 ps. On the partition's routed database of release 1.0 the views
+written so agree within 1.3 ps of setup and 0.9 ps of hold at SS, TT and
+FF, against 25.2 and 41.2 ps before. The cluster's views and the ECO
+revision's have not yet been written and checked this way, so until they
+are, the latency table above is the reference for the cluster.
 
 4 Pins and budgets
 ==================

@@ -799,8 +799,23 @@ Registers on one leaf lie within 2 ps of each other, and one level of the
 tree costs 35 to 40 ps at SS. With no stranded branch buffer the spread is
 one level, so the skew target of the partition is 35 ps at SS and 25 ps at
 FF, which puts every register within about 20 ps of the mean. The top's
-ungated registers are held to the same spread, and its gated branches to
-the trimming step.
+ungated registers are held to the same spread. Each gated branch is
+trimmed to within half a BUFx2 of the ungated target (7 ps at SS, 5 ps at
+FF), so its registers can reach that far past the ungated spread on either
+side. The top's skew target over all ``clk`` registers is therefore
+35 + 2 x 7 = 49 ps at SS late and 25 + 2 x 5 = 35 ps at FF early, measured
+on the routed database as ``make hold-report`` reads it.
+
+From release 1.1 each clock gate stands beside its subtree's root buffer,
+a gate that is still late on the earliest fitting tap gets a branch of its
+own from the tree's first net, and every ungated leaf buffer is trimmed
+with the gates, to a fixed target
+at the 85th percentile of the branch arrivals, because a delay can only be
+added and the register mean moves with each one. The gates and leaves are
+trimmed once on placement parasitics and again on global-routing
+parasitics, in a session ahead of the global-routing stage, since the
+routed wires moved a branch by up to 37 ps against the placement
+estimate.
 
 The partition's clocks are balanced against the top's registers at SS, by
 a chain in the top's trunk, to the max arc of the partition's view, which

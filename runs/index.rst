@@ -46,6 +46,10 @@ partition, two revisions        signed off    2bff161  26,796  +127.5 ps   0    
 top, two revisions              signed off    2bff161  22,462  +2.6 ps     0    +2.2 ps FF   0         0            release
 partition, ECO, two revisions   open          2bff161  26,796  +99.5 ps    0    +12.0 ps FF  0         0            release
 top, ECO, two revisions         open          2bff161  22,500  +14.8 ps    0    +7.7 ps FF   0         0            release
+partition, tree trial 1         global route  2bff161  n/r     n/r         n/r  n/r          n/r       not routed   clock_tree_balance
+partition, tree trial 2         global route  2bff161  n/r     n/r         n/r  n/r          n/r       not routed   clock_tree_balance
+top, tree trial                 global route  2bff161  n/r     n/r         n/r  n/r          n/r       not routed   clock_tree_balance
+partition, release 1.1          signed off    2bff161  n/r     +44.3 ps    0    +13.5 ps FF  0         0            release_1_1
 ==============================  ============  =======  ======  ==========  ===  ===========  ========  ===========  =========================
 
 The first clean rebuilds ran from a fresh checkout of commit 8f889a7, and
@@ -63,7 +67,10 @@ their sign-off is open, as their record says. The runs named two
 revisions are one whole ``make signoff`` at commit 82b648c, in a fresh
 checkout with an empty build/ and HOME, which built both revisions of
 both levels and signed them off; every sign-off figure repeats the
-runs before it. The setup of the tree trials is the
+runs before it. The release 1.1 partition is the partition step of a
+``make signoff`` of commit 50f6d19 in a fresh checkout, and the tree
+trials ran in scratch folders from release 1.0's placement. The setup of
+the tree trials is the
 flow's own at global routing. Cell counts are standard cells without taps
 and fill.
 

@@ -30,19 +30,19 @@ gbdt_cluster_eco,synth_cells,17271
 gbdt_cluster_eco,timed_endpoints,33504
 gbdt_cluster_eco,wire_length_um,246890
 gbdt_partition,bench_batch_cycles,129
-gbdt_partition,cell_area_um2,4037.81
+gbdt_partition,cell_area_um2,4071.93
 gbdt_partition,core_area_um2,13969.5
 gbdt_partition,die_area_um2,15040.6
 gbdt_partition,excepted_endpoints,16
 gbdt_partition,exceptions,6
-gbdt_partition,hold_slack_ns,0.011983
+gbdt_partition,hold_slack_ns,0.01352
 gbdt_partition,multicycles,3
 gbdt_partition,period_ns,0.937
-gbdt_partition,power_mw,38.2298
-gbdt_partition,setup_slack_ns,0.127486
+gbdt_partition,power_mw,38.3958
+gbdt_partition,setup_slack_ns,0.044263
 gbdt_partition,synth_cells,21967
 gbdt_partition,timed_endpoints,25390
-gbdt_partition,wire_length_um,229315
+gbdt_partition,wire_length_um,229425
 gbdt_partition_eco,bench_batch_cycles,129
 gbdt_partition_eco,cell_area_um2,4037.81
 gbdt_partition_eco,core_area_um2,13969.5

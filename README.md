@@ -19,10 +19,11 @@ west end, the ID FIFO register file at the east end, the monitor keep-out
 
 ## Status
 
-The clock-tree stages of both levels changed after commit 2aa583d (gate
-branches of their own, leaf trimming, a second balance on global-routing
-parasitics). The figures below come from the flow before that change, and
-no build of the changed flow has completed yet.
+Release 1.0 is the signed-off state of this block. Release 1.1, which
+changes the clock trees and the Liberty views, is in progress: its
+partition is rebuilt and measured, its top is not yet built (section
+"Release 1.1, in progress" below). The figures that follow up to that
+section are release 1.0's.
 
 The base revision is **signed off** at both levels. The ECO revision is
 built, meets its timing and change budget, and is **not signed off**.
@@ -56,7 +57,9 @@ on the four configurations and then the own checks of both revisions, in
   0.909 ns (runs/own_checks.rst).
 
 The sign-off figures of this run are the same as those of the runs before
-it (base at a483d29, ECO rounds at 0dcb341), so runs/signoff.csv stands.
+it (base at a483d29, ECO rounds at 0dcb341). runs/signoff.csv holds them
+at commit 2aa583d, and holds the release 1.1 partition's from the commit
+that recorded it on.
 
 ### Release 1.0
 
@@ -95,29 +98,88 @@ port.
 | Coverage | 90% lines and branches | cluster 99.2% lines, 98.8% branches; partition 100% lines, 99.3% branches | `make signoff`, clean checkout (a483d29 and 82b648c) |
 | Mutants | 85% all, 70% control | cluster 100% and 95%; partition 96.7% and 85% | `make signoff`, clean checkout (a483d29 and 82b648c) |
 
+### Release 1.1, in progress
+
+The flow changed after release 1.0 in three ways. The clock trees of both
+levels are trimmed leaf by leaf and balanced a second time on
+global-route parasitics, and a late clock gate gets a branch of its own
+(commit 50f6d19, "Clock trees balanced on routed wires"). `make
+clock-trace` reports the arrivals by branch. The Liberty views are
+measured on the routed database and checked port by port against it by
+`make views-check`, which `make signoff` now runs (commit 8870b22). The
+top's skew target is derived in the specification, section 7.5, at
+49 ps at SS late and 35 ps at FF early.
+
+`make signoff` of commit 50f6d19 was started in a fresh checkout with an
+empty build/ and HOME. Its partition step (build and views) ended with
+exit 0, and `signoff run` on the partition passed every check but the
+record, since its figures had moved from release 1.0's. Run again with
+`--record` on the same build, it gave **SIGNOFF PASS** for
+`gbdt_partition`, and runs/signoff.csv now holds the release 1.1
+partition's figures ("Release 1.1 build, partition"). The top step was
+still building when this was written, so release 1.1 has no top, no top
+sign-off and no ECO round yet, and the ECO partition's sign-off of that
+run is not counted.
+
+The following table compares release 1.1 so far with release 1.0. Each
+release 1.1 figure names its source.
+
+| Figure | Release 1.0 | Release 1.1 | Source of the release 1.1 figure |
+|---|---|---|---|
+| Partition skew, SS late / FF early, routed | 61.5 / 37.4 ps | 40.3 / 26.0 ps (target 35 / 25) | report_hold_buffers.tcl on the routed partition of the 50f6d19 build |
+| Partition skew on global-route parasitics | 63.9 / 37.2 ps | 32.2 / 36.0 ps | `make clock-trace`, same build |
+| Top skew, SS late / FF early | 98.8 / 51.3 ps routed; 88.7 / 57.5 ps at global route | 74.0 / 46.2 ps at global route (target 49 / 35) | trial on release 1.0's top placement, not routed |
+| Hold buffers, partition | 3,294 | 3,580 | routed partition of the 50f6d19 build |
+| Hold buffers, top | 2,220 | not built | trial repairs inserted 1,934 against 2,075 |
+| Partition setup / hold, flow constraints before the repair stage | +66.9 / +12.0 ps | +39.9 / +13.5 ps | repair stage report, same build |
+| Partition sign-off setup at SS / hold at FF | +127.5 / +12.0 ps | +44.3 / +13.5 ps (SIGNOFF PASS) | `signoff run --record` on the 50f6d19 build |
+| Sign-off power | 38.2 mW partition, 176.5 mW cluster | 38.4 mW partition; cluster not built | `signoff run`, same build |
+| Partition views against the routed database | up to 25.2 ps setup, 41.2 ps hold off | within 2.0 ps setup, 1.6 ps hold (3 ps bound) | `views-check` on views written by 8870b22 from the 50f6d19 partition |
+| Nets rerouted by the top's ECO round | 12,254 | unchanged | the reroute of changed nets was tried and not adopted ("Repair stage with a reroute of changed nets") |
+| CI time | 17 min 45 s (f96fd35) | 36 min (beec49d), beside the release 1.1 build | `.ci/run` in a fresh clone with an empty HOME |
+
+Two builds of release 1.0 on this machine gave the same databases through
+global routing at both levels ("Build repeatability"). The top's figures
+from a clean build on another machine differed by about 1.5 ps of setup
+and hold and 8 routed cells, and the first stage that differed there was
+not found, so the top's figures hold from build to build on this machine
+but not exactly from machine to machine.
+
 Open items:
 
 - The ECO revision is SIGNOFF OPEN at both levels: the partition's frozen
   check cannot judge a round that changed nothing (a 'tool:' row in
   signoff/pending), and the top's levels check follows the partition's
   verdict. Every other check of both ECO configurations passes.
-- The top's skew at SS late is 98.8 ps (61.5 ps inside the partition).
-  The spread comes from routing alone: the tree gives 59.4 ps on placement
-  parasitics. The stage-1 binarizer's clock gate, an ICGx1 at the
-  keep-out's south-west corner, drives its branch around that corner, and
-  its 293 registers arrive 37 ps later than estimated ("Top clock skew at
-  SS, traced"). The tree scripts balance on placement parasitics only.
-  The tree is frozen for the ECO, so the fixes there were not tried.
-- The top's Liberty views give clock tree arcs that disagree with timing of
-  the same database, so the chip must balance on the latency table of the
-  integration notes, section 3.
-- The partition's skew is 61.5 ps at SS and 37.4 ps at FF, against a
-  target of 35 and 25 ps. The batch buffer's six gate branches hang on the
-  tree's first net, 37 ps of wire from its driver, and arrive 20 to 25 ps
-  late; no earlier tap on the register tree serves.
+- The top's skew at SS late is 98.8 ps in release 1.0. Its traced cause,
+  the stage-1 binarizer's gate at the keep-out corner, is fixed in release
+  1.1, where that branch lies on the register mean. A trial of the release
+  1.1 tree on release 1.0's placement still reads 74.0 ps at SS late and
+  46.2 ps at FF early on global-route parasitics, against a target of 49
+  and 35 ps less the estimate's error of about 10 ps. Two ungated leaves
+  lie 53 ps late, and the trim cannot advance a leaf ("Clock trees
+  balanced on routed wires", section 4). The release 1.1 top is not built.
+- The partition's skew in release 1.1 is 40.3 ps at SS late and 26.0 ps at
+  FF early, routed, against 35 and 25 ps. A further arrangement was taken
+  to global routing and met neither corner (same record, section 3).
+- Hold buffers rose in release 1.1's partition from 3,294 to 3,580,
+  against an aim of a third fewer. No margin was changed, since a margin
+  is changed only on routed evidence of the new trees at both levels.
+- The release 1.1 partition has 27 ps less setup than release 1.0 under
+  the flow's constraints before the repair stage (+39.9 against +66.9 ps
+  at SS). The cause was not traced.
+- The cluster's Liberty views and the ECO revision's have not yet been
+  written by the measuring script and checked, so the chip must balance
+  on the latency table of the integration notes, section 3.
 - The fix stage reroutes the whole block when it repairs anything (about
-  40 minutes at the top). It skips a block that meets sign-off's limits, as
-  the partition did.
+  40 minutes at the top, 12,254 nets in the top's ECO round). A reroute of
+  the changed nets alone was tried on the partition and did not finish
+  routing. The cause of the DRT-1231 stop that made the
+  full reroute necessary is not known.
+- The top's three `clk` scan chains (32 to 34) hold about 1,930 flops
+  each, against about 600 in each partition chain, so the top sets the
+  shift length at about three times the partition's.
+- The top's figures differ slightly from machine to machine (see above).
 - The monitor in the spine's keep-out has no known pin list. The floorplan
   keeps the M8 and M9 grid over the keep-out and a 3 um M7 corridor from it
   to the south edge, and the abstract gives the M8 straps there as supply

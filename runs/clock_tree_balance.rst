@@ -29,7 +29,7 @@ folders from that build's placement.
 2 Estimate against routed
 =========================
 
-The issue is whether global-route parasitics predict the routed skew. The
+The question is whether global-route parasitics predict the routed skew. The
 following table compares the trace on release 1.0's ``5_1_grt.odb`` with
 the skew that ``make hold-report`` measured on the routed database of the
 same release.

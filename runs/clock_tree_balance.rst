@@ -55,7 +55,11 @@ section 7.5) and 33 and 25 ps for the partition.
 
 Three arrangements were taken to global routing on the same placement.
 The following table gives the traced skew and the hold buffers that the
-two repairs inserted (clock-tree stage and global-routing stage).
+two repairs report (RSZ-0032, clock-tree stage and global-routing stage).
+That message counts fewer buffers than the routed database holds: release
+1.0 reported 2,682 and its routed partition holds 3,294, and the release
+1.1 build reported 2,993 against 3,580. The counts compare the
+arrangements only roughly.
 
 ==========================================  ============  ============  ============
 Arrangement                                 SS late (ps)  FF early (ps) Hold buffers
@@ -140,10 +144,12 @@ class as follows: register data from registers by half through the
 smaller skew, input ports by half through registers nearer the mean, scan
 inputs and SRAM inputs unchanged, since a scan link between two flops of
 one leaf needs a buffer at any skew with the 20 ps margin. The trees do
-not reach it. The partition's two repairs inserted 2,993 buffers in the
-release 1.1 build and 3,082 in arrangement 2, against 2,682 in release
-1.0. The rise was not traced by class. The top's trial inserted 1,934
-against 2,075. No margin was changed, since no routed run of the new trees has
+not reach it. The release 1.1 partition's routed database holds 3,580
+hold buffers against 3,294, with SRAM inputs up from 219 to 385 and
+register data from registers up from 888 to 1,006 ("Release 1.1 build,
+partition", section 3). The cause of the rise was not traced. The top's
+trial repairs reported 1,934 against 2,075, which the undercount above
+makes a rough figure. No margin was changed, since no routed run of the new trees has
 given the loss from repair to sign-off that a margin rests on.
 
 6 Not covered

@@ -112,7 +112,24 @@ Arrangement                                 SS late (ps)  FF early (ps)
 ==========================================  ============  ============
 release 1.0                                 88.7          57.5
 arrangement 1, trial                        74.0          46.2
+arrangement 1, release 1.1 build            68.9          46.6
 ==========================================  ============  ============
+
+The trial used release 1.0's placement and partition views. The release
+1.1 build row is the top of the ``make signoff`` at commit 50f6d19, on its
+own placement and the release 1.1 partition's views, traced at global
+routing. Its latest registers are behind the gate of
+``u_score_merge.gen_fifo[1].gen_entry[1]`` at 527.4 ps, 47 ps after the
+mean. In that build the trunk could not be trimmed on the guides, since
+it had one stage left and the registers' mean (481.2 ps) lay 45 ps after
+the partitions' (436.7 ps):
+
+.. code-block:: text
+
+   [INFO FLW-0964] trunk round 0, registers 481.2 ps, partitions 436.7 ps on the guides
+
+A later partition clock, a delay in the partitions' spine branch, would
+balance that, and was not written.
 
 The traced cause of release 1.0 is gone. The stage-1 binarizer's branch,
 45.1 ps after the register mean on release 1.0's global route, lies

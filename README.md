@@ -128,7 +128,7 @@ release 1.1 figure names its source.
 |---|---|---|---|
 | Partition skew, SS late / FF early, routed | 61.5 / 37.4 ps | 40.3 / 26.0 ps (target 35 / 25) | report_hold_buffers.tcl on the routed partition of the 50f6d19 build |
 | Partition skew on global-route parasitics | 63.9 / 37.2 ps | 32.2 / 36.0 ps | `make clock-trace`, same build |
-| Top skew, SS late / FF early | 98.8 / 51.3 ps routed; 88.7 / 57.5 ps at global route | 74.0 / 46.2 ps at global route (target 49 / 35) | trial on release 1.0's top placement, not routed |
+| Top skew, SS late / FF early | 98.8 / 51.3 ps routed; 88.7 / 57.5 ps at global route | 68.9 / 46.6 ps at global route (target 49 / 35) | `make clock-trace` on the top of the 50f6d19 build, not routed |
 | Hold buffers, partition | 3,294 | 3,580 | routed partition of the 50f6d19 build |
 | Hold buffers, top | 2,220 | not built | trial repairs inserted 1,934 against 2,075 |
 | Partition setup / hold, flow constraints before the repair stage | +66.9 / +12.0 ps | +39.9 / +13.5 ps | repair stage report, same build |
@@ -153,12 +153,15 @@ Open items:
   verdict. Every other check of both ECO configurations passes.
 - The top's skew at SS late is 98.8 ps in release 1.0. Its traced cause,
   the stage-1 binarizer's gate at the keep-out corner, is fixed in release
-  1.1, where that branch lies on the register mean. A trial of the release
-  1.1 tree on release 1.0's placement still reads 74.0 ps at SS late and
-  46.2 ps at FF early on global-route parasitics, against a target of 49
-  and 35 ps less the estimate's error of about 10 ps. Two ungated leaves
-  lie 53 ps late, and the trim cannot advance a leaf ("Clock trees
-  balanced on routed wires", section 4). The release 1.1 top is not built.
+  1.1, where that branch lies on the register mean. The release 1.1 top
+  still reads 68.9 ps at SS late and 46.6 ps at FF early on global-route
+  parasitics, against a target of 49 and 35 ps less the estimate's error
+  of about 10 ps. Late leaves and gate subtrees cannot be advanced by the
+  trim ("Clock trees balanced on routed wires", section 4). The release
+  1.1 top is not routed.
+- In the release 1.1 top the trunk could not be trimmed at global routing:
+  its registers' mean lay 45 ps after the partitions' at SS with one
+  trunk stage left. The partitions' clock needs a delay of its own.
 - The partition's skew in release 1.1 is 40.3 ps at SS late and 26.0 ps at
   FF early, routed, against 35 and 25 ps. A further arrangement was taken
   to global routing and met neither corner (same record, section 3).

@@ -21,7 +21,8 @@ west end, the ID FIFO register file at the east end, the monitor keep-out
 
 Release 1.0 is the signed-off state of this block. Release 1.1, which
 changes the clock trees and the Liberty views, is in progress: its
-partition is rebuilt and measured, its top is not yet built (section
+partition is rebuilt and signed off, its top is built only to global
+routing (section
 "Release 1.1, in progress" below). The figures that follow up to that
 section are release 1.0's.
 
@@ -103,7 +104,7 @@ port.
 The flow changed after release 1.0 in three ways. The clock trees of both
 levels are trimmed leaf by leaf and balanced a second time on
 global-route parasitics, and a late clock gate gets a branch of its own
-(commit 50f6d19, "Clock trees balanced on routed wires"). `make
+(commit 50f6d19, record "Clock trees balanced on routed wires"). `make
 clock-trace` reports the arrivals by branch. The Liberty views are
 measured on the routed database and checked port by port against it by
 `make views-check`, which `make signoff` now runs (commit 8870b22). The
@@ -116,10 +117,10 @@ exit 0, and `signoff run` on the partition passed every check but the
 record, since its figures had moved from release 1.0's. Run again with
 `--record` on the same build, it gave **SIGNOFF PASS** for
 `gbdt_partition`, and runs/signoff.csv now holds the release 1.1
-partition's figures ("Release 1.1 build, partition"). The top step was
-still building when this was written, so release 1.1 has no top, no top
-sign-off and no ECO round yet, and the ECO partition's sign-off of that
-run is not counted.
+partition's figures ("Release 1.1 build, partition"). The top step had
+reached global routing when this was written, so release 1.1 has no
+routed top, no top sign-off and no ECO round yet, and the ECO
+partition's sign-off of that run is not counted.
 
 The following table compares release 1.1 so far with release 1.0. Each
 release 1.1 figure names its source.
@@ -130,7 +131,7 @@ release 1.1 figure names its source.
 | Partition skew on global-route parasitics | 63.9 / 37.2 ps | 32.2 / 36.0 ps | `make clock-trace`, same build |
 | Top skew, SS late / FF early | 98.8 / 51.3 ps routed; 88.7 / 57.5 ps at global route | 68.9 / 46.6 ps at global route (target 49 / 35) | `make clock-trace` on the top of the 50f6d19 build, not routed |
 | Hold buffers, partition | 3,294 | 3,580 | routed partition of the 50f6d19 build |
-| Hold buffers, top | 2,220 | not built | trial repairs inserted 1,934 against 2,075 |
+| Hold buffers, top | 2,220 | not routed | a trial's repairs reported 1,934 against 2,075, a rough count |
 | Partition setup / hold, flow constraints before the repair stage | +66.9 / +12.0 ps | +39.9 / +13.5 ps | repair stage report, same build |
 | Partition sign-off setup at SS / hold at FF | +127.5 / +12.0 ps | +44.3 / +13.5 ps (SIGNOFF PASS) | `signoff run --record` on the 50f6d19 build |
 | Sign-off power | 38.2 mW partition, 176.5 mW cluster | 38.4 mW partition; cluster not built | `signoff run`, same build |

@@ -44,16 +44,16 @@ gbdt_partition,synth_cells,21967
 gbdt_partition,timed_endpoints,25390
 gbdt_partition,wire_length_um,229425
 gbdt_partition_eco,bench_batch_cycles,129
-gbdt_partition_eco,cell_area_um2,4037.81
+gbdt_partition_eco,cell_area_um2,4071.93
 gbdt_partition_eco,core_area_um2,13969.5
 gbdt_partition_eco,die_area_um2,15040.6
 gbdt_partition_eco,excepted_endpoints,16
 gbdt_partition_eco,exceptions,6
-gbdt_partition_eco,hold_slack_ns,0.011983
+gbdt_partition_eco,hold_slack_ns,0.01352
 gbdt_partition_eco,multicycles,3
 gbdt_partition_eco,period_ns,0.909
-gbdt_partition_eco,power_mw,38.9892
-gbdt_partition_eco,setup_slack_ns,0.099486
+gbdt_partition_eco,power_mw,39.1604
+gbdt_partition_eco,setup_slack_ns,0.016263
 gbdt_partition_eco,synth_cells,21967
 gbdt_partition_eco,timed_endpoints,25390
-gbdt_partition_eco,wire_length_um,229315
+gbdt_partition_eco,wire_length_um,229425

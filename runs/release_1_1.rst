@@ -71,10 +71,8 @@ hold buffers                                3,294             3,580
 
 The worst setup path at SS runs from ``u_descriptor_fetch.descriptor[45]``
 to ``gen_lane[0].u_doc_lane.gen_selector[5].selected_group[4]``, with
-726 ps of data path after the launch register's clock-to-output. Both
-registers are clocked through a trimmed leaf (``clkdelay_209`` and
-``clkdelay_197``). Whether the loss comes from the data path or from the
-clocks was not traced, nor why this path is slower than in release 1.0. The views written at commit
+726 ps of data path after the launch register's clock-to-output. Section 4
+traces it. The views written at commit
 8870b22 from this database pass ``views-check`` at all three corners:
 
 .. code-block:: text
@@ -82,3 +80,63 @@ clocks was not traced, nor why this path is slower than in release 1.0. The view
    gbdt_partition_ff  ports 331  setup +1.78 (bcast_data[9])  hold -1.41 (bcast_data[9])  clock +0.00 (-)  PASS
    gbdt_partition_ss  ports 331  setup +1.96 (bcast_data[9])  hold -1.34 (bcast_data[9])  clock +0.00 (-)  PASS
    gbdt_partition_tt  ports 331  setup +1.87 (bcast_data[9])  hold -1.54 (bcast_data[9])  clock +0.00 (-)  PASS
+
+4 Setup regression, traced
+==========================
+
+The setup loss lies in the data path of a few endpoints, not in their
+clock latencies. Both builds were timed again at SS in func mode on their
+routed databases and SPEF, with each checkout's functional constraints,
+and matched sign-off's +127.5 and +44.3 ps. Placement is the same in both
+(``3_place.odb`` compares equal), so the paths changed at the tree stage.
+
+The worst path now passes three hold buffers (``hold7272`` to
+``hold7274``, HB4xp67) that release 1.0 does not have in this cone. They
+add 323.4 ps at SS, and the last one slows the slew at D to 56 ps, which
+adds 13.4 ps of setup time:
+
+.. code-block:: text
+
+        1    0.8   34.8  107.1  853.3 v hold7272/Y (HB4xp67_ASAP7_75t_R)
+        1    1.2   42.3  111.6  984.1 v hold7273/Y (HB4xp67_ASAP7_75t_R)
+        1    1.8   56.4  104.7 1126.7 ^ hold7274/Y (HB4xp67_ASAP7_75t_R)
+                         -32.1 1171.4   library setup time
+                                 44.3   slack (MET)
+
+The hold repair of the tree stage put them there. The score gate of batch
+slot 0 hangs from the late gates' own branch (``clkbuf_branch_0``), trimmed
+with four BUFx2 cells (``clkdelay_300`` to ``clkdelay_303``). The trim meets
+the target at SS, but at FF a BUFx2 gives about 10 ps against about 21 ps
+at SS, a smaller share than the register tree's buffers and wires, so the
+slot's score registers clock 17.5 ps early at FF on the tree's estimate
+(15.3 ps routed). The capture leaf of the selector (``clkbuf_leaf_103``)
+was left 17.1 ps late by the same trim, and the two clock paths now share
+only the port buffer, so the pessimism removal fell from 11.6 to 2.3 ps.
+Paths from the score registers into the selector lost about 33 ps of hold
+at FF, from 47.9 ps to an estimated 14 to 19 ps, under the 20 ps margin,
+and the repair mended each shortfall of 0.8 to 5.7 ps with a whole
+HB4xp67 (about 40 ps at FF and 105 to 112 ps at SS).
+
+The following table splits the five worst paths at SS (ps), with the same
+start and end in release 1.0.
+
+=====================================================  ===============  ===============  ===============  ===============
+Endpoint (start)                                       Slack 1.1 / 1.0  Launch 1.1 / 1.0 Capture 1.1/1.0  Data 1.1 / 1.0
+=====================================================  ===============  ===============  ===============  ===============
+gen_lane[0]...selected_group[4] (descriptor[45])       44.3 / 359.2     300.4 / 301.2    258.9 / 257.1    826.8 / 525.3
+gen_row[2].busy (gen_row[6].gen_bank[3].low_lanes[2])  118.6 / 151.1    308.9 / 285.2    246.9 / 244.7    717.7 / 706.7
+gen_lane[2]...selected_group[2] (descriptor[4])        127.5 / 332.0    310.6 / 319.1    253.6 / 247.9    726.6 / 520.9
+gen_row[1].tree[2] (gen_row[2].busy)                   131.6 / 134.9    293.3 / 293.7    248.2 / 239.0    734.1 / 720.5
+gen_row[1].tree[3] (gen_row[2].busy)                   131.9 / 135.2    293.3 / 293.7    248.1 / 238.8    728.5 / 714.9
+=====================================================  ===============  ===============  ===============  ===============
+
+The third path has the same cause (slot 2, ``hold8230`` to ``hold8232``,
+300.4 ps). The second is a clock move: its launch leaf sits behind two
+delay cells and clocks 23.7 ps later. The slack without the buffers is an
+estimate (their FF delays subtracted), since no session removed them.
+
+The fix is a trim that holds both corners, choosing delay cells whose
+share at FF matches the tree's, or weighing the FF error in the count of
+cells. It changes the partition's tree, so it waits for the partition's
+next rebuild, and the release 1.1 partition keeps this loss (+44.3 ps,
+within its timing but 83 ps under release 1.0's).

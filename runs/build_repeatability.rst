@@ -68,3 +68,51 @@ starts runs on one thread. The figures of the README hold from build to
 build on this machine. They do not hold exactly from machine to machine
 for the top, by about 1.5 ps of setup and hold and 8 routed cells, for a
 reason not yet known.
+
+4 Release 1.1 top, to detailed routing
+======================================
+
+Two builds of the release 1.1 top at commit d680391 were made side by side
+from synthesis, each in a clone of its own on a copy of the same release
+1.1 partition and its views. Build A was ``make signoff`` and build B
+``make top-final``. ``compare_builds.sh`` found the same content through
+global routing again, with the supply pins in another order at
+``5_1_grt``, and the two ``route.guide`` files compare equal:
+
+.. code-block:: text
+
+   1_synth: same
+   2_floorplan: same
+   3_3_place_gp: same
+   3_place: same
+   4_cts: same
+   5_1_grt: same content, in another order
+
+Detailed routing then parted at its track assignment, ahead of the first
+search and repair pass, and the two routes never met again:
+
+.. code-block:: text
+
+   A  [INFO DRT-0186] Done with 11724 vertical wires in 8 frboxes and 20282 horizontal wires in 15 frboxes.
+   B  [INFO DRT-0186] Done with 11722 vertical wires in 8 frboxes and 20264 horizontal wires in 15 frboxes.
+   A  [INFO DRT-0199]   Number of violations = 6545.
+   B  [INFO DRT-0199]   Number of violations = 6727.
+
+The router was run again on each build's ``5_1_grt.odb`` in sessions of
+their own (two threads, stopped after the track assignment). Build A's
+database gave A's line twice, at two threads as at the flow's eight, so
+the track assignment repeats on one database whatever the thread count
+or the load. Build B's database gave B's line. With the supply pins of
+both databases connected again in name order, their DEF files compared
+byte for byte, and the router still gave A's line on A's database and
+B's on B's. The difference therefore lies in database content that DEF
+does not show, such as the order of objects in the database or the pin
+access data that the global-routing stage stores, and the supply pins'
+order is not the cause.
+
+The first top stage that differs between two clean builds is the global
+routing stage's database, seen only through the router. What makes it
+differ within that stage was not found, and nothing was pinned. Build B
+was stopped in its repair stage, and its later stages were not compared.
+The release 1.1 figures of the README are those of build A, and they are
+not expected to repeat exactly, on this machine or another.

@@ -128,8 +128,8 @@ the partitions' (436.7 ps):
 
    [INFO FLW-0964] trunk round 0, registers 481.2 ps, partitions 436.7 ps on the guides
 
-A later partition clock, a delay in the partitions' spine branch, would
-balance that, and was not written.
+A later partition clock, a delay in the partitions' spine branch, balances
+that (section 4.1).
 
 The traced cause of release 1.0 is gone. The stage-1 binarizer's branch,
 45.1 ps after the register mean on release 1.0's global route, lies
@@ -151,6 +151,65 @@ The estimate misses the target less the error (38.9 and 28.8 ps), so by
 the rule of section 2 the change is not ready to route. A late ungated
 leaf needs an earlier tap of its own, as the gates now get, which was not
 written.
+
+4.1 Second trim at the top
+--------------------------
+
+Three faults of the trim on the guides were found on the release 1.1
+build's top, by tracing its late gates back to the clock port:
+
+- Each round estimated parasitics on guides that it had not updated. A
+  net that the trim created had no guide, and a net that it changed kept
+  its old route. The worst branch moved over the eight rounds by 64.1,
+  57.5, 39.0, 29.5, 46.0, 40.7, 28.4 and 48.1 ps off the target.
+- The session's list of taps was empty, because its walk of the tree and
+  the list share one global name. A late gate could only lose delay cells,
+  never move to an earlier tap. The partition's session has the same fault.
+- A tap was chosen by arrival alone. The gate of
+  ``u_score_merge.gen_fifo[1].gen_entry[3]`` hung from a leaf buffer 108 um
+  away, behind three delay cells, and came out 45 ps late.
+
+Each fix was taken to global routing on the build's own placement, with
+the partition views of that build, as the following table shows. The
+spread is that of all 5,802 ``clk`` registers at SS late, as the session
+reports it on the guides. The trace routes the database again.
+
+==============================================================  ==================  ==================
+Trial                                                           Spread on guides    Trace SS / FF (ps)
+==============================================================  ==================  ==================
+release 1.1 build, first trim only                              not reported        68.9 / 46.6
+1: changed nets routed before each estimate, partition lead     59.2                61.9 / 38.5
+2: second trim in a top-only step after the first               router crash        --
+3: as 2, block routed again before the second trim              empty tap list      --
+4: as 3, tap list rebuilt, gates moved to near taps             38.6                not traced
+==============================================================  ==================  ==================
+
+Trial 1 changed the shared estimate and served only as a trial, since it
+would have rebuilt the signed-off partition. Its trim still swung (64.1,
+64.0, 45.1, 28.4, 55.2, 27.2, 45.5 and 45.0 ps), because the FIFO gate
+above kept its far tap and its delay cells. Trial 2 ended an incremental
+route over nets that the first trim had destroyed outside incremental
+mode, and the router crashed in ``grt::GlobalRouter::updateDirtyRoutes``.
+Trial 3 found no tap for a far gate. In trial 4 the top's own step
+(``balance_trunk.tcl``) routes the block again, rebuilds the tap list,
+moves the 21 gates that lay over 40 um from their tap to a near one (a
+tap's cost counts 0.3 ps per micron and twice a late arrival), and trims
+again with the changed nets routed before each estimate. The second trim
+settled in four rounds:
+
+.. code-block:: text
+
+   [INFO FLW-0947] 21 gates moved to taps within reach
+   [INFO FLW-0966] balance round 0, 65 gates and 25 leaves, target 482.4 ps, worst branch 41.3 ps off, 63 changed
+   [INFO FLW-0966] balance round 1, 65 gates and 25 leaves, target 482.4 ps, worst branch 18.7 ps off, 13 changed
+   [INFO FLW-0966] balance round 2, 65 gates and 25 leaves, target 482.4 ps, worst branch 15.4 ps off, 1 changed
+   [INFO FLW-0966] balance round 3, 65 gates and 25 leaves, target 482.4 ps, worst branch 15.4 ps off, 0 changed
+   [INFO FLW-0946] trunk ends on clkbuf_trunk_0 with 2 partition lead stages, registers 476.6 ps, partitions 469.0 ps on the guides
+   [INFO FLW-0944] 5802 registers on the guides: late 461.1 / 476.6 / 499.7 ps, spread 38.6 ps
+
+When the trunk has no stage left to lose, the partitions' clock now gets
+BUFx4f stages ahead of its port buffer. Two stages brought the partitions'
+registers from 437.3 to 469.0 ps, 7.6 ps before the top's.
 
 5 Hold buffers
 ==============

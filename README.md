@@ -140,11 +140,12 @@ release 1.1 figure names its source.
 | CI time | 17 min 45 s (f96fd35) | 36 min (beec49d), beside the release 1.1 build | `.ci/run` in a fresh clone with an empty HOME |
 
 Two builds of release 1.0 on this machine gave the same databases through
-global routing at both levels ("Build repeatability"). The top's figures
-from a clean build on another machine differed by about 1.5 ps of setup
-and hold and 8 routed cells, and the first stage that differed there was
-not found, so the top's figures hold from build to build on this machine
-but not exactly from machine to machine.
+global routing at both levels, and two builds of the release 1.1 top at
+commit d680391 did too, but parted at the detailed router's track
+assignment ("Build repeatability", section 4). The top's figures
+therefore do not repeat exactly from build to build, on this machine or
+another (a clean build on another machine differed by about 1.5 ps of
+setup and hold and 8 routed cells in release 1.0).
 
 Open items:
 
@@ -183,7 +184,9 @@ Open items:
 - The top's three `clk` scan chains (32 to 34) hold about 1,930 flops
   each, against about 600 in each partition chain, so the top sets the
   shift length at about three times the partition's.
-- The top's figures differ slightly from machine to machine (see above).
+- The top's figures differ slightly from build to build (see above). The
+  part of the global-routing stage's database that makes the router part
+  was not found.
 - The monitor in the spine's keep-out has no known pin list. The floorplan
   keeps the M8 and M9 grid over the keep-out and a 3 um M7 corridor from it
   to the south edge, and the abstract gives the M8 straps there as supply

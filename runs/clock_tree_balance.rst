@@ -223,9 +223,11 @@ one leaf needs a buffer at any skew with the 20 ps margin. The trees do
 not reach it. The release 1.1 partition's routed database holds 3,580
 hold buffers against 3,294, with SRAM inputs up from 219 to 385 and
 register data from registers up from 888 to 1,006 ("Release 1.1 build,
-partition", section 3). The cause of the rise was not traced. The top's
-trial repairs reported 1,934 against 2,075, which the undercount above
-makes a rough figure. No margin was changed, since no routed run of the new trees has
+partition", section 3). The cause of the rise was not traced. The release 1.1
+top, with the second trim of section 4.1 and skew down from 98.8 to
+55.9 ps at SS, holds 2,287 against 2,220 ("Release 1.1 build", section 5),
+of which 1,094 serve register data from registers and 570 input ports.
+The smaller skew did not take buffers off, and the cause was not traced. No margin was changed, since no routed run of the new trees has
 given the loss from repair to sign-off that a margin rests on.
 
 6 Not covered

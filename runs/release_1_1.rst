@@ -1,6 +1,6 @@
-===========================
-Release 1.1 build, partition
-===========================
+=================
+Release 1.1 build
+=================
 
 1 Run
 =====
@@ -19,9 +19,8 @@ found nothing to repair:
    violations at sign-off's limits, clock nets aside: 0
    nothing to repair: the routed database is kept as it is
 
-The top step of the same run was still building when this record was
-written, so no release 1.1 top, no top sign-off and no ECO round of
-release 1.1 exists.
+The top step of that run was stopped at global routing. The top was built
+later from the same partition (section 5).
 
 2 Sign-off
 ==========
@@ -140,3 +139,104 @@ share at FF matches the tree's, or weighing the FF error in the count of
 cells. It changes the partition's tree, so it waits for the partition's
 next rebuild, and the release 1.1 partition keeps this loss (+44.3 ps,
 within its timing but 83 ps under release 1.0's).
+
+5 Top
+=====
+
+``make signoff`` ran at commit d680391 in a fresh clone with an empty
+HOME, on a copy of the partition's build folder of the 50f6d19 run, whose
+stage keys it accepted unchanged. Its steps and times, from
+build/make-logs, with a second top build beside it until detailed
+routing:
+
+=============================  ===========  ======================================
+Step                           Time (min)   Result
+=============================  ===========  ======================================
+partition, views again         4            exit 0, every stage current
+partition ECO round and views  10           nothing to repair
+signoff, gbdt_partition        12           SIGNOFF PASS
+signoff, gbdt_partition_eco    11           SIGNOFF OPEN (frozen, tool row)
+top, build and views           218          exit 0
+top ECO round and views        18           nothing to repair
+signoff, gbdt_cluster          31           every check passes but the record
+=============================  ===========  ======================================
+
+The top's trims on the guides settled in three rounds, and the trunk met
+the partitions within 1.7 ps:
+
+.. code-block:: text
+
+   [INFO FLW-0947] 16 gates moved to taps within reach
+   [INFO FLW-0966] balance round 2, 65 gates and 25 leaves, target 507.5 ps, worst branch 10.4 ps off, 0 changed
+   [INFO FLW-0946] trunk ends on clkbuf_trunk_0 with 2 partition lead stages, registers 486.5 ps, partitions 484.8 ps on the guides
+   [INFO FLW-0944] 5802 registers on the guides: late 469.0 / 486.5 / 507.5 ps, spread 38.6 ps
+
+``make clock-trace`` on the global-routing database read 37.8 ps at SS
+late and 29.0 ps at FF early, within the target less the estimate's error
+(38.9 and 41.2 ps), so the top was routed. Detailed routing ended with 0
+violations. The repair stage found 8 violations at sign-off's limits and
+rerouted the block:
+
+.. code-block:: text
+
+   before  slow  setup WNS    33.0 TNS       0.0  hold WNS    5.2 TNS      0.0  slew   6 over
+   before  fast  setup WNS   248.8 TNS       0.0  hold WNS   -2.4 TNS     -2.4  slew   1 over
+   [INFO RSZ-0038] Inserted 33 buffers in 28 nets.
+   [INFO RSZ-0032] Inserted 27 hold buffers.
+   after   slow  setup WNS    36.0 TNS       0.0  hold WNS   17.6 TNS      0.0  slew   0 over
+   after   fast  setup WNS   249.1 TNS       0.0  hold WNS    9.6 TNS      0.0  slew   0 over
+
+The ECO round at 0.909 ns found nothing to repair (setup +2.1 ps at SS,
+hold +7.5 ps at FF, no slew, capacitance or fanout miss), so it rerouted
+no net and the ECO top's database is the base's:
+
+.. code-block:: text
+
+   violations at sign-off's limits, clock nets aside: 0
+   nothing to repair: the routed database is kept as it is
+
+Sign-off of the base top passed every check but the record, whose figures
+were release 1.0's:
+
+.. code-block:: text
+
+   FAIL  record       16 of 17 items passed, 0 s
+           fail setup_slack_ns: 0.058716, recorded as 0.002601 (within 0.0187)
+   figures: ... power_mw=177.51 period_ns=0.937 setup_slack_ns=0.058716 hold_slack_ns=0.007679 ...
+
+The routed top, read by ``report_hold_buffers.tcl`` one corner a session,
+against release 1.0:
+
+==========================================  ================  ================
+Figure                                      Release 1.0       Release 1.1
+==========================================  ================  ================
+sign-off setup at SS                        +2.6 ps           +58.7 ps
+sign-off hold at FF                         +2.2 ps           +7.7 ps
+sign-off power at 0.937 ns                  176.5 mW          177.5 mW
+skew, SS late                               98.8 ps           55.9 ps
+skew, FF early                              51.3 ps           34.0 ps
+hold buffers                                2,220             2,287
+  SRAM input                                                  68
+  register data, from ports                                   570
+  register data, from registers                               1,094
+  register data, from partitions                              72
+  register data, from SRAMs                                   9
+  scan input                                                  474
+==========================================  ================  ================
+
+Release 1.0's hold buffers by class are not in its records beyond the
+shares given in "Hold buffers, clock insertion and skew", section 5, so
+the classes are given for release 1.1 alone. The routed skew at SS lies
+18.1 ps above the estimate at global routing (37.8 ps), against 10.1 ps
+in release 1.0. The gate branches spread from 25.2 ps before the register
+mean (``u_stream_out.u_skid_gate``) to 15.5 ps after it
+(``u_stream_in.u_main_gate``), with no branch standing apart:
+
+.. code-block:: text
+
+   clk registers 5802, late 425.0 / 452.5 / 481.0 skew 55.9 ps, early 357.8 / 383.2 / 406.9 skew 49.0 ps
+   u_stream_in.u_main_gate.u_icg   290   458.4  468.0  481.0 (+15.5)   388.3  396.0  406.9 (+12.8)
+   u_stream_out.u_skid_gate.u_icg   64   425.0  427.3  429.6 (-25.2)   357.8  359.5  361.2 (-23.7)
+
+The partitions' clock pins plus the view's insertion delay lie 19 to 22 ps
+after the top's register mean at SS late.

@@ -19,12 +19,128 @@ west end, the ID FIFO register file at the east end, the monitor keep-out
 
 ## Status
 
-Release 1.0 is the signed-off state of this block. Release 1.1, which
-changes the clock trees and the Liberty views, is in progress: its
-partition is rebuilt and signed off, its top is built only to global
-routing (section
-"Release 1.1, in progress" below). The figures that follow up to that
-section are release 1.0's.
+Release 1.1 is the current state of this block. Its base revision is
+**signed off** at both levels at 1.067 GHz: `gbdt_partition` and
+`gbdt_cluster` give SIGNOFF PASS. Its ECO revision at
+1.100 GHz is built and meets timing, and is **not signed off**: its
+rounds find nothing to repair, so both ECO databases equal their bases,
+and the frozen check cannot judge such a round (a 'tool:' row in
+signoff/pending). Release 1.0 stays buildable from commit 2aa583d, and its
+figures follow in section "Release 1.0".
+
+### Release 1.1
+
+Release 1.1 changes the clock trees and the Liberty views of release 1.0,
+with the RTL unchanged (commit 2bff161). Both levels' trees are trimmed
+leaf by leaf and balanced again on global-route parasitics, and a late
+clock gate gets a branch of its own (commit 50f6d19). The top trims a
+second time on the guides in a step of its own, with the trimmed nets
+routed again before each estimate, gates moved to taps within reach, and
+the partitions' clock delayed to meet the top's registers (commit d680391,
+record "Clock trees balanced on routed wires", section 4.1). The Liberty
+views are measured on the routed database and checked port by port
+against it by `make views-check`, which `make signoff` runs (commit
+8870b22). The top's skew target is derived in the specification, section
+7.5: 49 ps at SS late and 35 ps at FF early.
+
+The partition is the build of `make signoff` at commit 50f6d19, in a
+fresh checkout with an empty build/ and HOME. Its inputs are unchanged
+since, so `make signoff` at commit d680391, in a fresh checkout with an
+empty HOME and a copy of that partition's build folder, found every
+partition stage current, wrote the partition's views again, built the
+top from synthesis, ran the ECO rounds and `signoff run` on the four
+configurations (record "Release 1.1 build", section 5).
+
+- Partition `gbdt_partition`: **SIGNOFF PASS**, setup +44.3 ps at SS and
+  hold +13.5 ps at FF, 38.4 mW. `signoff run --release` gives SIGNOFF PASS.
+- Top `gbdt_cluster`: **SIGNOFF PASS** (`signoff run --record` on the build, after the run in `make signoff` had failed only the record, whose figures were release 1.0's), setup +58.7 ps at SS
+  and hold +7.7 ps at FF, 177.5 mW, with every check of the run passing,
+  routing, DRC, LVS, equivalence, gate-level simulation and drop among
+  them. `signoff run --release` on it had not finished when this was written.
+- Partition `gbdt_partition_eco` at 0.909 ns: SIGNOFF OPEN (frozen, tool
+  row), setup +16.3 ps at SS and hold +13.5 ps at FF, 28 checks passing.
+  `signoff run --release` gives SIGNOFF FAIL on that row, as in release 1.0.
+- Top `gbdt_cluster_eco` at 0.909 ns: its round found nothing to repair (setup +2.1 ps at SS, hold +7.5 ps at FF before the round), so its database is the base's. Its sign-off had not finished when this was written.
+
+The following table compares release 1.1 with release 1.0. Each release
+1.1 figure names its source, all from the build above unless stated.
+
+| Figure | Release 1.0 | Release 1.1 | Source of the release 1.1 figure |
+|---|---|---|---|
+| Top skew, SS late / FF early, routed | 98.8 / 51.3 ps | 55.9 / 34.0 ps (target 49 / 35) | report_hold_buffers.tcl on the routed top, one corner a session |
+| Top skew on global-route parasitics | 88.7 / 57.5 ps | 37.8 / 29.0 ps | `make clock-trace` on the top's 5_1_grt.odb |
+| Partition skew, SS late / FF early, routed | 61.5 / 37.4 ps | 40.3 / 26.0 ps (target 35 / 25) | report_hold_buffers.tcl on the routed partition (50f6d19 build) |
+| Hold buffers, partition | 3,294 | 3,580 | routed partition (50f6d19 build) |
+| Hold buffers, top | 2,220 | 2,287 | routed top |
+| Sign-off setup at SS / hold at FF, partition | +127.5 / +12.0 ps | +44.3 / +13.5 ps | `signoff run` |
+| Sign-off setup at SS / hold at FF, top | +2.6 / +2.2 ps | +58.7 / +7.7 ps | `signoff run` |
+| Sign-off power at 0.937 ns | 38.2 mW partition, 176.5 mW cluster | 38.4 mW, 177.5 mW | `signoff run` |
+| Views against the routed database | up to 25.2 ps setup, 41.2 ps hold off (partition) | `make views-check` had not finished when this was written | `make views-check` |
+| Nets rerouted by the top's ECO round | 12,254 (42 changes) | 0: nothing to repair at 0.909 ns (setup +2.1 ps, hold +7.5 ps before the round) | the round's own report |
+| Nets rerouted by the top's repair stage | whole block | whole block, for 8 violations (33 buffers, 27 hold buffers) | the repair stage's report |
+| CI time | 17 min 45 s (f96fd35) | 42 min (d680391), beside two top builds | `.ci/run` in a fresh clone with an empty HOME |
+
+Two builds of release 1.0 on this machine gave the same databases through
+global routing at both levels, and two builds of the release 1.1 top at
+commit d680391 did too, but parted at the detailed router's track
+assignment ("Build repeatability", section 4). The top's figures
+therefore do not repeat exactly from build to build, on this machine or
+another (a clean build on another machine differed by about 1.5 ps of
+setup and hold and 8 routed cells in release 1.0).
+
+Open items:
+
+- The ECO revision is SIGNOFF OPEN at both levels in both releases. The
+  partition's frozen check cannot judge a round that changed nothing (a
+  'tool:' row in signoff/pending, tried again with signoff 1.6d on the
+  release 1.1 build with the same stop), and the top's levels check
+  follows the partition's verdict.
+- The top's routed skew is 55.9 ps at SS late, against the target of
+  49 ps, although its estimate at global routing was 37.8 ps. Routed, the
+  gate branches lie from 25 ps before to 16 ps after the register mean,
+  with no branch standing out, so the estimate's error per branch (about
+  15 ps) rather than one branch sets it. At FF early it meets the target
+  (34.0 ps against 35).
+- The partition's skew in release 1.1 is 40.3 ps at SS late and 26.0 ps at
+  FF early, routed, against 35 and 25 ps. The partition was not rebuilt
+  with the top's second trim, since that would have rebuilt the signed-off
+  partition. Its session after global routing has the two faults that the
+  top's second trim works round (estimates on stale guides, an empty tap
+  list).
+- The release 1.1 partition has 83 ps less setup than release 1.0 at
+  sign-off (+44.3 against +127.5 ps). Its worst paths pass hold buffers
+  that the tree stage's repair added after the trim, which meets SS only,
+  left score registers up to 17.5 ps early at FF ("Release 1.1 build,
+  partition", section 4). A trim that holds both corners is not written.
+- Hold buffers: the aim of a third fewer at each level is missed (see the
+  table). No margin was changed.
+- The repair stage and the ECO round reroute the whole block when they
+  change anything. A reroute of the changed nets alone was tried on the
+  partition and did not finish routing, and the cause of the DRT-1231 stop
+  that made the full reroute necessary is not known.
+- Two clean builds of the release 1.1 top at one commit part at detailed
+  routing. Their databases have the same DEF content through global
+  routing, but the router's track assignment differs on them, and what in
+  the global-routing stage's database makes it differ was not found
+  ("Build repeatability", section 4). The top's figures therefore do not
+  repeat exactly from build to build.
+- The top's three `clk` scan chains (32 to 34) hold about 1,930 flops
+  each, against about 600 in each partition chain, so the top sets the
+  shift length at about three times the partition's.
+- The monitor in the spine's keep-out has no known pin list. The floorplan
+  keeps the M8 and M9 grid over the keep-out and a 3 um M7 corridor from it
+  to the south edge, and the abstract gives the M8 straps there as supply
+  pin shapes, but the cluster has no monitor ports yet.
+- A model whose every read falls on one bank takes up to 256 cycles per
+  batch; the 160-cycle bound holds for the stated workloads (port interface,
+  section 3.5).
+
+`LANES` is 3: the trial synthesis placed 22,699 cells per partition at three
+lanes and 27,509 at four, and three lies nearest the 24,000 estimate
+(runs/gbdt_partition_synthesis.rst). The cluster therefore delivers one
+document every 160/3 = 53.3 cycles at most.
+
+### Release 1.0
 
 The base revision is **signed off** at both levels. The ECO revision is
 built, meets its timing and change budget, and is **not signed off**.
@@ -59,10 +175,8 @@ on the four configurations and then the own checks of both revisions, in
 
 The sign-off figures of this run are the same as those of the runs before
 it (base at a483d29, ECO rounds at 0dcb341). runs/signoff.csv holds them
-at commit 2aa583d, and holds the release 1.1 partition's from the commit
-that recorded it on.
-
-### Release 1.0
+at commit 2aa583d. It holds release 1.1's figures from the commits that
+recorded them on.
 
 `signoff run --release` ran on all four configurations on that build, in
 the same checkout at commit 9035afa (runs/release.rst). It gives **SIGNOFF
@@ -98,107 +212,6 @@ port.
 | Routing | clean | clean at both levels | `make signoff`, clean checkout (a483d29 and 82b648c) |
 | Coverage | 90% lines and branches | cluster 99.2% lines, 98.8% branches; partition 100% lines, 99.3% branches | `make signoff`, clean checkout (a483d29 and 82b648c) |
 | Mutants | 85% all, 70% control | cluster 100% and 95%; partition 96.7% and 85% | `make signoff`, clean checkout (a483d29 and 82b648c) |
-
-### Release 1.1, in progress
-
-The flow changed after release 1.0 in three ways. The clock trees of both
-levels are trimmed leaf by leaf and balanced a second time on
-global-route parasitics, and a late clock gate gets a branch of its own
-(commit 50f6d19, record "Clock trees balanced on routed wires"). `make
-clock-trace` reports the arrivals by branch. The Liberty views are
-measured on the routed database and checked port by port against it by
-`make views-check`, which `make signoff` now runs (commit 8870b22). The
-top's skew target is derived in the specification, section 7.5, at
-49 ps at SS late and 35 ps at FF early.
-
-`make signoff` of commit 50f6d19 was started in a fresh checkout with an
-empty build/ and HOME. Its partition step (build and views) ended with
-exit 0, and `signoff run` on the partition passed every check but the
-record, since its figures had moved from release 1.0's. Run again with
-`--record` on the same build, it gave **SIGNOFF PASS** for
-`gbdt_partition`, and runs/signoff.csv now holds the release 1.1
-partition's figures ("Release 1.1 build, partition"). The top step had
-reached global routing when this was written, so release 1.1 has no
-routed top, no top sign-off and no ECO round yet, and the ECO
-partition's sign-off of that run is not counted.
-
-The following table compares release 1.1 so far with release 1.0. Each
-release 1.1 figure names its source.
-
-| Figure | Release 1.0 | Release 1.1 | Source of the release 1.1 figure |
-|---|---|---|---|
-| Partition skew, SS late / FF early, routed | 61.5 / 37.4 ps | 40.3 / 26.0 ps (target 35 / 25) | report_hold_buffers.tcl on the routed partition of the 50f6d19 build |
-| Partition skew on global-route parasitics | 63.9 / 37.2 ps | 32.2 / 36.0 ps | `make clock-trace`, same build |
-| Top skew, SS late / FF early | 98.8 / 51.3 ps routed; 88.7 / 57.5 ps at global route | 68.9 / 46.6 ps at global route (target 49 / 35) | `make clock-trace` on the top of the 50f6d19 build, not routed |
-| Hold buffers, partition | 3,294 | 3,580 | routed partition of the 50f6d19 build |
-| Hold buffers, top | 2,220 | not routed | a trial's repairs reported 1,934 against 2,075, a rough count |
-| Partition setup / hold, flow constraints before the repair stage | +66.9 / +12.0 ps | +39.9 / +13.5 ps | repair stage report, same build |
-| Partition sign-off setup at SS / hold at FF | +127.5 / +12.0 ps | +44.3 / +13.5 ps (SIGNOFF PASS) | `signoff run --record` on the 50f6d19 build |
-| Sign-off power | 38.2 mW partition, 176.5 mW cluster | 38.4 mW partition; cluster not built | `signoff run`, same build |
-| Partition views against the routed database | up to 25.2 ps setup, 41.2 ps hold off | within 2.0 ps setup, 1.6 ps hold (3 ps bound) | `views-check` on views written by 8870b22 from the 50f6d19 partition |
-| Nets rerouted by the top's ECO round | 12,254 | unchanged | the reroute of changed nets was tried and not adopted ("Repair stage with a reroute of changed nets") |
-| CI time | 17 min 45 s (f96fd35) | 36 min (beec49d), beside the release 1.1 build | `.ci/run` in a fresh clone with an empty HOME |
-
-Two builds of release 1.0 on this machine gave the same databases through
-global routing at both levels, and two builds of the release 1.1 top at
-commit d680391 did too, but parted at the detailed router's track
-assignment ("Build repeatability", section 4). The top's figures
-therefore do not repeat exactly from build to build, on this machine or
-another (a clean build on another machine differed by about 1.5 ps of
-setup and hold and 8 routed cells in release 1.0).
-
-Open items:
-
-- The ECO revision is SIGNOFF OPEN at both levels: the partition's frozen
-  check cannot judge a round that changed nothing (a 'tool:' row in
-  signoff/pending), and the top's levels check follows the partition's
-  verdict. Every other check of both ECO configurations passes.
-- The top's skew at SS late is 98.8 ps in release 1.0. Its traced cause,
-  the stage-1 binarizer's gate at the keep-out corner, is fixed in release
-  1.1, where that branch lies on the register mean. The release 1.1 top
-  still reads 68.9 ps at SS late and 46.6 ps at FF early on global-route
-  parasitics, against a target of 49 and 35 ps less the estimate's error
-  of about 10 ps. Late leaves and gate subtrees cannot be advanced by the
-  trim ("Clock trees balanced on routed wires", section 4). The release
-  1.1 top is not routed.
-- In the release 1.1 top the trunk could not be trimmed at global routing:
-  its registers' mean lay 45 ps after the partitions' at SS with one
-  trunk stage left. The partitions' clock needs a delay of its own.
-- The partition's skew in release 1.1 is 40.3 ps at SS late and 26.0 ps at
-  FF early, routed, against 35 and 25 ps. A further arrangement was taken
-  to global routing and met neither corner (same record, section 3).
-- Hold buffers rose in release 1.1's partition from 3,294 to 3,580,
-  against an aim of a third fewer. No margin was changed, since a margin
-  is changed only on routed evidence of the new trees at both levels.
-- The release 1.1 partition has 27 ps less setup than release 1.0 under
-  the flow's constraints before the repair stage (+39.9 against +66.9 ps
-  at SS). The cause was not traced.
-- The cluster's Liberty views and the ECO revision's have not yet been
-  written by the measuring script and checked, so the chip must balance
-  on the latency table of the integration notes, section 3.
-- The fix stage reroutes the whole block when it repairs anything (about
-  40 minutes at the top, 12,254 nets in the top's ECO round). A reroute of
-  the changed nets alone was tried on the partition and did not finish
-  routing. The cause of the DRT-1231 stop that made the
-  full reroute necessary is not known.
-- The top's three `clk` scan chains (32 to 34) hold about 1,930 flops
-  each, against about 600 in each partition chain, so the top sets the
-  shift length at about three times the partition's.
-- The top's figures differ slightly from build to build (see above). The
-  part of the global-routing stage's database that makes the router part
-  was not found.
-- The monitor in the spine's keep-out has no known pin list. The floorplan
-  keeps the M8 and M9 grid over the keep-out and a 3 um M7 corridor from it
-  to the south edge, and the abstract gives the M8 straps there as supply
-  pin shapes, but the cluster has no monitor ports yet.
-- A model whose every read falls on one bank takes up to 256 cycles per
-  batch; the 160-cycle bound holds for the stated workloads (port interface,
-  section 3.5).
-
-`LANES` is 3: the trial synthesis placed 22,699 cells per partition at three
-lanes and 27,509 at four, and three lies nearest the 24,000 estimate
-(runs/gbdt_partition_synthesis.rst). The cluster therefore delivers one
-document every 160/3 = 53.3 cycles at most.
 
 ## Required tools
 

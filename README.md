@@ -22,10 +22,12 @@ west end, the ID FIFO register file at the east end, the monitor keep-out
 Release 1.1 is the current state of this block. Its base revision is
 **signed off** at both levels at 1.067 GHz: `gbdt_partition` and
 `gbdt_cluster` give SIGNOFF PASS. Its ECO revision at
-1.100 GHz is built and meets timing, and is **not signed off**: its
-rounds find nothing to repair, so both ECO databases equal their bases,
-and the frozen check cannot judge such a round (a 'tool:' row in
-signoff/pending). Release 1.0 stays buildable from commit 2aa583d, and its
+1.100 GHz is built and meets timing, and is **not signed off**. Its
+rounds find nothing to repair, so both ECO databases equal their bases.
+The partition's frozen check cannot judge such a round (a 'tool:' row in
+signoff/pending), and the top ECO configuration's sign-off, its
+`--release` run on the base top and `make views-check` on this build had
+not finished when this was written. Release 1.0 stays buildable from commit 2aa583d, and its
 figures follow in section "Release 1.0".
 
 ### Release 1.1

@@ -143,10 +143,10 @@ set_output_delay {*}$pclk_outside -min 0              [get_ports {scan_out[35]}]
 # ============================================================================
 
 # rst_n and presetn are asserted asynchronously and released through
-# reset_sync in their own domain. Their paths into the synchronizers and
-# through the reset gates to s_axis_tready, m_axis_tvalid and apb_pready are
-# bounded to one period of their clock, and carry no hold check, because the
-# assertion is not timed against any edge.
+# reset_sync on each clock that uses them. Their paths into the
+# synchronizers and through the reset gates to s_axis_tready, m_axis_tvalid
+# and apb_pready are bounded to one period of their clock, and carry no hold
+# check, because the assertion is not timed against any edge.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports presetn] $pclk_period

@@ -5,32 +5,36 @@ Project sign-off checks
 1 Checks
 ========
 
-Six scripts cover what the ``signoff`` command does not judge. Each prints
+Seven scripts cover what the ``signoff`` command does not judge. Each prints
 one result line that starts with PASS or FAIL and gives its figure, and
 exits non-zero on a miss or when it cannot run. ``make signoff-own`` runs
-all six and fails if any one fails. The checks and their targets are
+all seven and fails if any one fails. The checks and their targets are
 listed below.
 
-===============  =========================  ===========================================
-Target           Script                     Passes when
-===============  =========================  ===========================================
-own-scan         scan_flush.py              every chain shifts a random pattern from
-                                            its scan_in to its scan_out after exactly
-                                            its length, with its own polarity
-own-isolation    scan_isolation.py          with scan_en and test_mode low no scan
-                                            input reaches a register, clock gate,
-                                            macro or output (SAT), and with both high
-                                            the scan inputs do reach state
-own-xcheck       xcheck.py, xcheck_tb.sv    no control output is X or Z after both
-                                            resets, idle and during APB accesses
-own-flat-timing  flat_timing.py, .tcl       setup and hold WNS are not negative in
-                                            func and shift at SS and FF, flat
-own-counts       cell_counts.py             placed cells over all levels lie within
-                                            15% of 108,000 and SLVT is within its
-                                            share of the routed cells
-own-floorplan    check_floorplan.py         utilization, keep-out, pin sides, macro
-                                            orientation, chains and routing layers
-===============  =========================  ===========================================
+=================  =========================  ===========================================
+Target             Script                     Passes when
+=================  =========================  ===========================================
+own-scan           scan_flush.py              every chain shifts a random pattern from
+                                              its scan_in to its scan_out after exactly
+                                              its length, with its own polarity
+own-isolation      scan_isolation.py          with scan_en and test_mode low no scan
+                                              input reaches a register, clock gate,
+                                              macro or output (SAT), and with both high
+                                              the scan inputs do reach state
+own-xcheck         xcheck.py, xcheck_tb.sv    no control output is X or Z after both
+                                              resets, idle and during APB accesses
+own-reset-window   reset_window.py,           an APB access that a reset crosses at any
+                   reset_window_tb.sv         offset to a ``pclk`` edge completes either
+                                              normally or with an error, never a mix,
+                                              and no core copy takes an unwritten value
+own-flat-timing    flat_timing.py, .tcl       setup and hold WNS are not negative in
+                                              func and shift at SS and FF, flat
+own-counts         cell_counts.py             placed cells over all levels lie within
+                                              15% of 108,000 and SLVT is within its
+                                              share of the routed cells
+own-floorplan      check_floorplan.py         utilization, keep-out, pin sides, macro
+                                              orientation, chains and routing layers
+=================  =========================  ===========================================
 
 The scripts are in ``scripts/checks`` and read the outputs that sign-off
 writes (``build/signoff/NAME/layout/final.v`` and
@@ -134,8 +138,24 @@ then 400 idle cycles more. An access that does not complete within 200
 
    PASS  xcheck gbdt_cluster  1295 clk and 121 pclk cycles checked, 8 APB accesses, no unknown control output
 
-4 Flat timing
-=============
+3.1 Reset window
+----------------
+
+Zero-delay simulation cannot show a reset that different registers see
+on different sides of one edge. The check synthesizes the cluster's APB
+side (apb_regs, cdc and core_reset, with the counters as inputs) to Yosys
+generic gates and plain flops, gives every gate its own delay of 8 to
+40 ps and every flop 25 to 55 ps, drawn per instance, and simulates the
+netlist in Icarus. Each trial reads BUSY0 and then reads DOCS_IN or writes
+IDLE_TIMEOUT, and asserts ``rst_n`` or ``presetn`` at an offset from one
+of the ``pclk`` edges of that access (5 ps steps for the core reset, 2 ps
+for the APB reset). In one APB reset sweep the master holds its outputs
+until its next edge, in the other its own reset drops them at once. Every
+completed access must be normal or end with ``apb_pslverr`` = 1 and
+``apb_prdata`` = 0, the read-back IDLE_TIMEOUT must be the one committed,
+and the core's copy, sampled on ``clk``, may hold only the reset value,
+the committed value or the value written. Two delay draws run by default.
+
 
 ``sta`` reads the partition netlist and the top netlist, links
 ``gbdt_cluster``, reads the top's SPEF and the partition's SPEF once for
@@ -187,8 +207,7 @@ buffers:
 at test time and passes only if each check fails with the expected reason,
 and that reason is absent from the run on the unchanged input. Where
 sign-off outputs are missing, the placed databases stand in with estimated
-parasitics. The cases are listed below, and all 14 were caught in the last
-run, on the rebuild's sign-off outputs.
+parasitics. The cases are listed below.
 
 ===================  ==========================================  ============================
 Case                 Fault                                       Expected failure
@@ -200,6 +219,10 @@ scan_mixed_clock     one binarizer flop clocked by ``pclk``      chain with two 
 isolation_captured   a partition flop's D from ``scan_in[0]``    scan input reaches state
 xcheck_score_valid   reset of ``out_valid`` in stream_out gone   unknown ``m_axis_tvalid``
 xcheck_apb_error     reset of ``apb_pslverr`` in apb_regs gone   unknown ``apb_pslverr``
+reset_window_core    cdc decides on the core reset's             access completed with a mix
+                     synchronizer output
+reset_window_apb     apb_regs and cdc reset by the APB           torn write with the master
+                     synchronizer output                         holding its outputs
 flat_missing         top netlist absent                          missing input
 flat_slow_cells      late cell delays tripled                    setup WNS negative
 flat_unclocked       ``u_partition2`` clock pin unconnected      unclocked registers
@@ -210,7 +233,7 @@ count_removed        90% of the placed partition's cells gone    placed total un
 ===================  ==========================================  ============================
 
 The fault writers are in ``tests/cases`` (``scan_faults.py``,
-``xcheck_faults.py``, ``spef_faults.py``, ``count_faults.py`` and
+``xcheck_faults.py``, ``reset_window_faults.py``, ``spef_faults.py``, ``count_faults.py`` and
 ``flat_slow_cells.tcl``). The self-test takes about ten minutes.
 
 7 Open points

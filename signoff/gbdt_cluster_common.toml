@@ -86,14 +86,15 @@ modes   = ["func"]
 from    = ["rst_n"]
 to      = ["u_core_reset.u_reset_sync.meta", "u_core_reset.u_reset_sync.stable",
            "u_cdc.u_core_reset_sync.meta", "u_cdc.u_core_reset_sync.stable"]
-reason  = "the core reset is asserted asynchronously and released through reset_sync on clk, and on pclk so that the APB side sees a core reset at once"
+reason  = "the core reset is asserted asynchronously and released through reset_sync on clk and on pclk. On clk the output gates s_axis_tready and m_axis_tvalid and feeds two plain flops, which give every clk decision. On pclk it gates STATUS[0] and feeds two plain flops, which give every pclk decision"
 
 [[crossing]]
 scheme  = "reset"
 modes   = ["func"]
 from    = ["presetn"]
-to      = ["u_apb_regs.u_preset_sync.meta", "u_apb_regs.u_preset_sync.stable"]
-reason  = "the APB reset is asserted asynchronously and released through reset_sync on pclk"
+to      = ["u_apb_regs.u_preset_sync.meta", "u_apb_regs.u_preset_sync.stable",
+           "u_core_reset.u_apb_reset_sync.meta", "u_core_reset.u_apb_reset_sync.stable"]
+reason  = "the APB reset is asserted asynchronously and released through reset_sync on pclk and on clk. On pclk the output gates apb_pready and feeds two plain flops, which reset the register block and the APB side of the handshake. On clk it feeds two plain flops, which with the core reset's clear the held table beats at power-up"
 
 # In shift mode test_mode bypasses the reset synchronizers, and scan_en is
 # free so that its own net is timed, so both resets reach the capture
@@ -108,7 +109,7 @@ reason  = "test mode bypasses the reset synchronizers, and the tester holds both
 [[crossing]]
 scheme  = "synchroniser"
 from    = ["u_cdc.handshake_acknowledge", "u_cdc.config_valid"]
-reason  = "the core's acknowledge and its configuration-valid level, each through sync_2ff on pclk"
+reason  = "the core's acknowledge and its configuration-valid level, each through sync_2ff on pclk. The acknowledge copy is cleared by the APB reset and the configuration-valid copy by the core reset's pclk copy"
 
 [[crossing]]
 scheme   = "synchroniser"

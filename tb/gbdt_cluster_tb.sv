@@ -181,12 +181,14 @@ module gbdt_cluster_tb;
   // Error reporting
   // ==========================================================================
 
-  int error_count = 0;
+  int    error_count = 0;
+  string case_label  = "";
 
+  // the case under way, if any, leads the message
   function automatic void fail(input string message);
     error_count++;
     if (error_count <= 25)
-      $display("ERROR at %0.3f ns: %s", $realtime, message);
+      $display("ERROR at %0.3f ns: %s%s", $realtime, case_label == "" ? "" : {case_label, ": "}, message);
   endfunction
 
   function automatic void check_equal(input string what, input logic [31:0] actual, input logic [31:0] expected);
@@ -263,6 +265,7 @@ module gbdt_cluster_tb;
 
   logic [63:0] expected_queue [$];
   longint      output_cycles  [$];
+  logic [63:0] last_output     = '0;
   int          outputs_checked = 0;
   int          docs_in_count   = 0;
   int          docs_out_count  = 0;
@@ -316,6 +319,7 @@ module gbdt_cluster_tb;
   function automatic void check_output();
     logic [63:0] expected;
     output_cycles.push_back(cycle);
+    last_output = m_axis_tdata;
     outputs_checked++;
     docs_out_count++;
     if (m_axis_tlast !== 1'b1)
@@ -330,6 +334,11 @@ module gbdt_cluster_tb;
                        $signed(expected[31:0])));
     end
   endfunction
+
+  real ready_rise_ns = -1.0;
+
+  always @(posedge s_axis_tready)
+    ready_rise_ns = $realtime;
 
   // A core reset drops every document in flight and selects border set 0.
   always @(negedge rst_n) begin
@@ -646,6 +655,7 @@ module gbdt_cluster_tb;
   int          apb_done_count = 0;
   logic [31:0] apb_done_rdata = '0;
   logic        apb_done_error = 1'b0;
+  real         apb_done_ns    = -1.0;
 
   // no APB transfer completes while presetn is low
   always @(posedge pclk) begin
@@ -655,6 +665,7 @@ module gbdt_cluster_tb;
       apb_done_count++;
       apb_done_rdata = apb_prdata;
       apb_done_error = apb_pslverr;
+      apb_done_ns    = $realtime;
     end
   end
 
@@ -1336,6 +1347,7 @@ module gbdt_cluster_tb;
   // ==========================================================================
 
   task automatic test_idle();
+    int cycles_per_batch;
     load_random_model();
     select_set($urandom_range(7));
 
@@ -1373,11 +1385,141 @@ module gbdt_cluster_tb;
     good_documents(6 * LANES);
     drain(20000);
     gap_percent = 0;
+
+    // The source offers a beat in every cycle and the output is always taken,
+    // so the bound of 160 cycles per batch holds at the shortest timeouts too.
+    for (int timeout = 0; timeout <= 2; timeout++) begin
+      set_idle_timeout(timeout);
+      measured_phase($sformatf("idle %0d at full rate", timeout), DOC_UNIFORM, 24 * LANES, cycles_per_batch);
+    end
   endtask
 
   // ==========================================================================
   // Test: core_reset
   // ==========================================================================
+
+  // A table word that changes the score of a document under border set 0.
+  // Kinds: 0 leaf, 1 descriptor, 2 border 0, 3 border 1.
+  task automatic send_changing_word(input logic [2047:0] features, input int kind,
+                                    output logic [31:0] user, output logic [255:0] word);
+    logic [255:0] vector = binarize(features, 0);
+    logic [31:0]  score  = reference_score(vector);
+    logic [255:0] changed;
+    int           tree;
+    int           leaf;
+    int           beat;
+    int           border;
+    case (kind)
+      0: begin
+        tree = $urandom_range(TREES - 1);
+        leaf = leaf_index(vector, tree);
+        for (int l = 0; l < 64; l++)
+          leaf_new[tree][l] = leaf_ref[tree][l];
+        leaf_new[tree][leaf] = leaf_ref[tree][leaf] ^ 16'h5A5A;
+        user = {TABLE_LEAF, 28'({tree[8:0], leaf[5], leaf[1]})};
+        for (int j = 0; j < 16; j++)
+          word[16*j +: 16] = leaf_new[tree][slot_leaf(int'(user[1:0]), j)];
+      end
+
+      // split 0 moved to a bit of the other value, onto a leaf of another value
+      1: begin
+        for (int attempt = 0; attempt < 100; attempt++) begin
+          tree = $urandom_range(TREES - 1);
+          leaf = leaf_index(vector, tree);
+          if (leaf_ref[tree][leaf] != leaf_ref[tree][leaf ^ 1])
+            break;
+        end
+        for (int d = 0; d < 6; d++)
+          split_new[tree][d] = split_ref[tree][d];
+        for (int bit_number = 0; bit_number < 256; bit_number++)
+          if (vector[bit_number] != vector[split_ref[tree][0]]) begin
+            split_new[tree][0] = 8'(bit_number);
+            break;
+          end
+        user = {TABLE_DESCRIPTOR, 28'(tree)};
+        word = '0;
+        for (int d = 0; d < 6; d++)
+          word[8*d +: 8] = split_new[tree][d];
+      end
+
+      default: begin
+        border = kind - 2;
+        for (int attempt = 0; attempt < 100; attempt++) begin
+          beat    = $urandom_range(7);
+          word    = random_word();
+          changed = vector;
+          for (int f = 0; f < 16; f++)
+            changed[2 * (16 * beat + f) + border] = features[16 * (16 * beat + f) +: 16] > word[16*f +: 16];
+          if (reference_score(changed) != score)
+            break;
+        end
+        user = {4'(TABLE_BORDER0 + border), 28'({3'd0, beat[2:0]})};
+      end
+    endcase
+    send_table(user[31:28], user[27:0], word);
+    if (score_with_set(features, 0) == score)
+      fail("the table word leaves the score unchanged");
+  endtask
+
+  int table_cut_offsets [12] = '{0, 1, 2, 4, 7, 12, 20, 33, 50, 70, 95, 120};
+  int table_cut_cases  = 0;
+  int table_cut_early  = 0;
+  int table_cut_stale  = 0;
+
+  // Document A, then a table word that changes the score of document B. The
+  // word waits for A's drain and rst_n falls some cycles after it was taken.
+  // After the release, set 0 is selected and B must see the new word. The
+  // word is sent again behind B, so a lost word spoils no later case.
+  task automatic table_beat_cut_by_reset(input int kind, input int offset);
+    logic [2047:0] first     = make_document(DOC_UNIFORM);
+    logic [2047:0] second    = make_document(DOC_UNIFORM);
+    logic [31:0]   old_score = score_with_set(second, 0);
+    logic [31:0]   id        = 32'h0;
+    logic [31:0]   user;
+    logic [255:0]  word;
+    int            length    = $urandom_range(10, 1);
+    int            outputs;
+    int            waited    = 0;
+    bit            completed;
+    case_label = $sformatf("table code %0d taken %0d cycles before rst_n fell for %0d cycles",
+                           kind == 0 ? 4 : kind == 1 ? 3 : kind - 1, offset, length);
+
+    send_document_simple(first);
+    outputs = output_cycles.size();
+    stream_idle($urandom_range(6, 2));
+    send_changing_word(second, kind, user, word);
+
+    // rst_n falls early in the low half of a cycle and rises later in one
+    wait_cycles(offset);
+    #(clk_period_ns * (0.05 + 0.15 * real'($urandom_range(1000)) / 1000.0));
+    if (output_cycles.size() == outputs)
+      table_cut_early++;
+    rst_n = 1'b0;
+    repeat (length)
+      @(negedge clk);
+    #(clk_period_ns * (0.2 + 0.2 * real'($urandom_range(1000)) / 1000.0));
+    rst_n = 1'b1;
+
+    // set select, document B, and the word again to close its batch
+    wait (s_axis_tready);
+    @(negedge clk);
+    select_set(0);
+    id = new_id();
+    send_document(second, id, completed);
+    if (!completed)
+      fail("document B abandoned");
+    send_table(user[31:28], user[27:0], word);
+    while (expected_queue.size() != 0 && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (expected_queue.size() != 0)
+      fail("document B not scored");
+    else if (last_output == {id, old_score})
+      table_cut_stale++;
+    table_cut_cases++;
+    case_label = "";
+  endtask
 
   task automatic test_core_reset();
     logic [2047:0] features;
@@ -1484,6 +1626,21 @@ module gbdt_cluster_tb;
     expect_read(REG_DOCS_OUT, 32'(docs_out_count), 1'b0);
     read_value(REG_IDLE_TIMEOUT, value);
     check_equal("IDLE_TIMEOUT after core resets", value, 32'd496);
+
+    // table beats taken and waiting for a drain when rst_n falls
+    set_idle_timeout(3000);
+    ready_mode = READY_HIGH;
+    select_set(0);
+    foreach (table_cut_offsets[i])
+      for (int kind = 0; kind < 3; kind++)
+        table_beat_cut_by_reset(kind == 2 ? 2 + i % 2 : kind, table_cut_offsets[i]);
+    $display("core_reset: %0d table beats cut by rst_n, %0d of them ahead of the score before them, %0d lost",
+             table_cut_cases, table_cut_early, table_cut_stale);
+    if (table_cut_stale != 0)
+      fail($sformatf("%0d of %0d table beats taken before a core reset were not executed",
+                     table_cut_stale, table_cut_cases));
+    if (table_cut_early == 0)
+      fail("no core reset fell before the score of the document ahead of the table beat");
   endtask
 
   // ==========================================================================
@@ -1546,6 +1703,59 @@ module gbdt_cluster_tb;
     presetn = 1'b1;
   endtask
 
+  // presetn low for whole pclk cycles, released late in one
+  task automatic apb_reset_pulse(input int cycles);
+    @(posedge pclk);
+    #(pclk_period_ns * (0.1 + 0.4 * real'($urandom_range(1000)) / 1000.0));
+    presetn = 1'b0;
+    repeat (cycles)
+      @(posedge pclk);
+    #(pclk_period_ns * (0.5 + 0.4 * real'($urandom_range(1000)) / 1000.0));
+    presetn = 1'b1;
+  endtask
+
+  // DOCS_IN read exactly, or within one document while documents stream in
+  task automatic expect_docs_in();
+    int          low = docs_in_count - (stream_active ? 1 : 0);
+    logic [31:0] data;
+    bit          slverr;
+    apb_read(REG_DOCS_IN, data, slverr);
+    if (slverr)
+      fail("read of DOCS_IN: apb_pslverr 1, expected 0");
+    if (int'(data) < low || int'(data) > docs_in_count)
+      fail($sformatf("DOCS_IN reads %0d, expected %0d to %0d", data, low, docs_in_count));
+  endtask
+
+  // An APB reset alone, then an access with its setup phase at the first
+  // pclk edge after presetn rises. Kinds: 0 STATUS, 1 DOCS_IN, 2 write.
+  task automatic access_after_apb_reset(input int cycles, input int kind);
+    string access = "IDLE_TIMEOUT write";
+    if (kind == 0)
+      access = "STATUS read";
+    else if (kind == 1)
+      access = "DOCS_IN read";
+    case_label = $sformatf("%s after presetn low for %0d pclk cycles", access, cycles);
+    apb_reset_pulse(cycles);
+    case (kind)
+      0: begin
+        expect_read(REG_STATUS, 32'(LANES) << 4, 1'b0);
+        expect_read(REG_STATUS, 32'(LANES) << 4, 1'b0);
+        expect_read(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET, 1'b0);
+      end
+      1: begin
+        expect_docs_in();
+        expect_read(REG_STATUS, 32'(LANES) << 4, 1'b0);
+        expect_read(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET, 1'b0);
+      end
+      default: begin
+        expect_write(REG_IDLE_TIMEOUT, 32'd33, 4'b1111, 1'b0);
+        expect_read(REG_IDLE_TIMEOUT, 32'd33, 1'b0);
+        expect_read(REG_STATUS, 32'(LANES) << 4, 1'b0);
+      end
+    endcase
+    case_label = "";
+  endtask
+
   task automatic test_apb_reset();
     int docs_before;
     load_random_model();
@@ -1577,6 +1787,10 @@ module gbdt_cluster_tb;
     apb_reset_at_ready(REG_DOCS_OUT);
     expect_read(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET, 1'b0);
 
+    // accesses at once after short resets, documents still streaming
+    for (int i = 0; i < 6; i++)
+      access_after_apb_reset(1 + i % 5, i % 3);
+
     // alone, with no transfer
     set_idle_timeout(768);
     wait_cycles(150);
@@ -1598,6 +1812,19 @@ module gbdt_cluster_tb;
 
     // the core copy is back at its reset value
     timed_partial_batch(1, 0, int'(IDLE_TIMEOUT_RESET), "after APB reset");
+
+    // every reset length with every first access, the core idle
+    for (int cycles = 1; cycles <= 5; cycles++)
+      for (int kind = 0; kind < 3; kind++)
+        access_after_apb_reset(cycles, kind);
+
+    // a write in the first cycle meets the reset value on its way to the core
+    case_label = "write in the first pclk cycle after presetn rose";
+    apb_reset_pulse($urandom_range(5, 1));
+    expect_write(REG_IDLE_TIMEOUT, 32'd900, 4'b1111, 1'b0);
+    case_label = "";
+    expect_read(REG_IDLE_TIMEOUT, 32'd900, 1'b0);
+    timed_partial_batch(1, 0, 900, "written after APB reset");
   endtask
 
   // ==========================================================================
@@ -1620,6 +1847,40 @@ module gbdt_cluster_tb;
       read_value(REG_STATUS, status);
     if (status[0])
       fail("STATUS still shows the core in reset after s_axis_tready rose");
+  endtask
+
+  int status_reloading = 0;
+
+  // A core reset of one to two clk periods that ends the given number of
+  // pclk periods before the setup phase of a STATUS read. While
+  // s_axis_tready has not risen, the reload is not complete.
+  task automatic status_after_short_reset(input real length_cycles, input real lead_periods);
+    real         length_ns = clk_period_ns * length_cycles;
+    logic [31:0] value;
+    bit          slverr;
+    bit          reloading;
+    case_label = $sformatf("STATUS read %0.2f pclk periods after a core reset of %0.2f clk periods",
+                           lead_periods, length_cycles);
+    @(posedge pclk);
+    #(pclk_period_ns * (2.0 - lead_periods) - length_ns);
+    set_core_reset(1'b0);
+    #(length_ns);
+    set_core_reset(1'b1);
+    release_ns = $realtime;
+    @(posedge pclk);
+    apb_read(REG_STATUS, value, slverr);
+    reloading = ready_rise_ns < release_ns || ready_rise_ns > apb_done_ns;
+    if (slverr)
+      fail("read of STATUS: apb_pslverr 1, expected 0");
+    if (reloading) begin
+      status_reloading++;
+      check_equal("STATUS with s_axis_tready still low", value, (32'(LANES) << 4) | 32'd1);
+    end else if (value !== (32'(LANES) << 4) && value !== ((32'(LANES) << 4) | 32'd1)) begin
+      fail($sformatf("STATUS reads 0x%08h", value));
+    end
+    case_label = "";
+    wait (s_axis_tready);
+    wait_status_ready();
   endtask
 
   task automatic test_registers();
@@ -1802,6 +2063,13 @@ module gbdt_cluster_tb;
       release_ns = $realtime;
       wait (s_axis_tready);
     end
+
+    // STATUS[0] through core resets shorter than a pclk period
+    for (int i = 0; i < 15; i++)
+      status_after_short_reset(1.0 + 0.25 * real'(i % 5), 1.1 + 0.1 * real'(i / 5));
+    $display("registers: %0d of 15 STATUS reads served before s_axis_tready rose", status_reloading);
+    if (status_reloading == 0)
+      fail("no STATUS read came before s_axis_tready rose after a short core reset");
     wait_status_ready();
     expect_read(REG_IDLE_TIMEOUT, 32'd200, 1'b0);
     expect_read(REG_STATUS, 32'(LANES) << 4, 1'b0);

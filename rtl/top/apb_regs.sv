@@ -21,7 +21,7 @@ module apb_regs
   output logic        apb_pready,
   output logic        apb_pslverr,
 
-  output logic        preset_n,
+  output logic        apb_reset_n,
   output logic        request,
   output logic        request_write,
   output logic [3:0]  request_index,
@@ -30,7 +30,7 @@ module apb_regs
   input  logic        done,
   input  logic        error,
   input  logic [31:0] read_data,
-  input  logic        core_up
+  input  logic        core_status
 );
 
   localparam logic [31:0] BLOCK_ID           = 32'h4742_4454;
@@ -43,6 +43,8 @@ module apb_regs
   localparam logic [9:0] WORD_DOCS_IN      = 10'h004;
   localparam logic [9:0] WORD_BUSY3        = 10'h00C;
 
+  logic        preset_n;
+  logic [1:0]  preset_delay;
   logic        ready;
   logic        access;
   logic        aligned;
@@ -64,7 +66,14 @@ module apb_regs
     .rst_n_out (preset_n)
   );
 
-  assign apb_pready = ready & preset_n;
+  // Every register takes the APB reset from two plain flops, for the same
+  // reason as the core reset on clk. apb_pready alone falls at once.
+  always_ff @(posedge pclk) begin
+    preset_delay <= {preset_delay[0], preset_n};
+  end
+
+  assign apb_reset_n = preset_delay[1];
+  assign apb_pready  = ready & preset_n;
 
   // ==========================================================================
   // Decode
@@ -78,7 +87,7 @@ module apb_regs
   assign is_status       = aligned && word == WORD_STATUS;
   assign is_counter      = aligned && word >= WORD_DOCS_IN && word <= WORD_BUSY3;
 
-  assign status = {24'd0, 4'(LANES), 3'd0, !core_up};
+  assign status = {24'd0, 4'(LANES), 3'd0, !core_status};
 
   always_comb begin
     local_read = !apb_pwrite;
@@ -104,7 +113,7 @@ module apb_regs
   // A write of IDLE_TIMEOUT and a counter read wait for the core, every other
   // access completes after one wait state.
   always_ff @(posedge pclk) begin
-    if (!preset_n) begin
+    if (!apb_reset_n) begin
       ready         <= 1'b0;
       apb_pslverr   <= 1'b0;
       apb_prdata    <= 32'd0;

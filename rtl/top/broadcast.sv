@@ -20,6 +20,7 @@ module broadcast
 
   input  logic              table_waiting,
   input  logic              document_beat_seen,
+  input  logic              input_idle,
   input  logic [15:0]       idle_timeout,
   input  logic [3:0]        batch_returned,
   output logic              vector_taken,
@@ -72,12 +73,13 @@ module broadcast
   assign out_take    = send_vector | send_table;
   assign open_batch  = send_vector & !batch_open;
 
+  // An idle cycle is one in which the input is ready and no beat is offered.
+  // Cycles in which the cluster holds s_axis_tready low do not count, so a
+  // batch that opens while the input is stalled waits for the next document.
   // Idle cycles count from the last document beat or the opening of the
-  // batch, whichever is later, so a batch that opens after a stall of the
-  // input does not close at once. A timeout of 0 closes in the first cycle
-  // without a document beat.
+  // batch, whichever is later, and a timeout of 0 closes at the first.
   assign idle_elapsed = batch_open ? idle_count : 16'd0;
-  assign idle_close   = !document_beat_seen && idle_elapsed >= idle_timeout;
+  assign idle_close   = input_idle && idle_elapsed >= idle_timeout;
 
   always_comb begin
     close = 1'b0;
@@ -120,7 +122,7 @@ module broadcast
 
       if (document_beat_seen || open_batch) begin
         idle_count <= 16'd0;
-      end else if (idle_count != 16'hFFFF) begin
+      end else if (input_idle && idle_count != 16'hFFFF) begin
         idle_count <= idle_count + 16'd1;
       end
 

@@ -5,7 +5,7 @@
 module cdc (
   // APB side
   input  logic             pclk,
-  input  logic             preset_n,
+  input  logic             apb_reset_n,
   input  logic             rst_n,
   input  logic             test_mode,
   input  logic             request,
@@ -16,7 +16,7 @@ module cdc (
   output logic             done,
   output logic             error,
   output logic [31:0]      read_data,
-  output logic             core_up,
+  output logic             core_status,
 
   // core side
   input  logic             clk,
@@ -51,11 +51,15 @@ module cdc (
 
   // APB side
   state_t           state;
+  logic [1:0]       request_delay;
   logic             serving_access;
   logic             load_needed;
   logic             acknowledge_seen;
   logic             core_ready_seen;
   logic             core_reset_free;
+  logic [1:0]       core_reset_delay;
+  logic             core_free;
+  logic             core_up;
 
   // core side
   logic             request_seen;
@@ -67,19 +71,11 @@ module cdc (
 
   sync_2ff u_acknowledge_sync (
     .clk   (pclk),
-    .rst_n (preset_n),
+    .rst_n (apb_reset_n),
     .d     (handshake_acknowledge),
     .q     (acknowledge_seen)
   );
 
-  sync_2ff u_ready_sync (
-    .clk   (pclk),
-    .rst_n (preset_n),
-    .d     (config_valid),
-    .q     (core_ready_seen)
-  );
-
-  // rst_n asserted reaches the APB side at once, not two pclk edges later
   reset_sync u_core_reset_sync (
     .clk       (pclk),
     .rst_n_in  (rst_n),
@@ -87,17 +83,51 @@ module cdc (
     .rst_n_out (core_reset_free)
   );
 
-  assign core_up = core_reset_free & core_ready_seen;
+  // Every decision on pclk takes the core reset from two plain flops, since
+  // the synchronizer's output falls at any moment and separate cones could
+  // otherwise see it on either side of one edge.
+  always_ff @(posedge pclk) begin
+    core_reset_delay <= {core_reset_delay[0], core_reset_free};
+  end
+
+  assign core_free = core_reset_delay[1];
+
+  // The configuration-valid copy is cleared by the core reset, not by the
+  // APB reset, which leaves the core configured.
+  sync_2ff u_ready_sync (
+    .clk   (pclk),
+    .rst_n (core_free),
+    .d     (config_valid),
+    .q     (core_ready_seen)
+  );
+
+  assign core_up = core_free & core_ready_seen;
+
+  // STATUS[0] alone sees the assertion at once. It is one register bit, so
+  // an assertion close to an edge reads as either value.
+  assign core_status = core_reset_free & core_up;
 
   // ==========================================================================
   // APB side handshake
   // ==========================================================================
 
+  // A request is taken two pclk cycles after apb_regs raises it. The master
+  // of a transfer that an APB reset interrupts may drop its outputs before
+  // the reset synchronizer sees presetn, so apb_regs can take a torn write.
+  // The delay lets the reset reach this side before the core sees it.
+  always_ff @(posedge pclk) begin
+    if (!apb_reset_n) begin
+      request_delay <= 2'b00;
+    end else begin
+      request_delay <= {request_delay[0], request & !done};
+    end
+  end
+
   // An access aborts as soon as a core reset is seen, so it never waits on a
   // core in reset. The request is still dropped and its acknowledge awaited
   // before the next one starts.
   always_ff @(posedge pclk) begin
-    if (!preset_n) begin
+    if (!apb_reset_n) begin
       state             <= STATE_DROP;
       handshake_request <= 1'b0;
       serving_access    <= 1'b0;
@@ -116,7 +146,7 @@ module cdc (
         end
 
         STATE_IDLE: begin
-          if (request && !done) begin
+          if (request && request_delay[1] && !done) begin
             if (!core_up) begin
               done      <= 1'b1;
               error     <= 1'b1;
@@ -133,7 +163,7 @@ module cdc (
               handshake_request <= 1'b1;
               state             <= STATE_BUSY;
             end
-          end else if (core_reset_free && (load_needed || !core_ready_seen)) begin
+          end else if (core_free && (load_needed || !core_ready_seen)) begin
             operation         <= OP_LOAD;
             operation_data    <= load_value;
             serving_access    <= 1'b0;
@@ -149,7 +179,7 @@ module cdc (
             read_data         <= 32'd0;
             handshake_request <= 1'b0;
             state             <= STATE_DROP;
-          end else if (!serving_access && !core_reset_free) begin
+          end else if (!serving_access && !core_free) begin
             handshake_request <= 1'b0;
             state             <= STATE_DROP;
           end else if (acknowledge_seen) begin

@@ -46,6 +46,7 @@ module gbdt_cluster
   // resets
   logic              async_rst_n;
   logic              port_enable;
+  logic              table_clear;
   logic              core_rst_n;
   logic [3:0]        partition_rst_n;
 
@@ -58,6 +59,7 @@ module gbdt_cluster
   logic              vector_taken;
   logic              table_waiting;
   logic              document_beat_seen;
+  logic              input_idle;
   logic              issue_valid;
   logic              issue_table;
   logic [2:0]        issue_beat;
@@ -122,7 +124,7 @@ module gbdt_cluster
   logic [8:0][31:0]  counter;
 
   // APB to cdc
-  logic              preset_n;
+  logic              apb_reset_n;
   logic              request;
   logic              request_write;
   logic [3:0]        request_index;
@@ -131,7 +133,7 @@ module gbdt_cluster
   logic              done;
   logic              error;
   logic [31:0]       read_data;
-  logic              core_up;
+  logic              core_status;
 
   // ==========================================================================
   // Core reset
@@ -140,9 +142,11 @@ module gbdt_cluster
   core_reset u_core_reset (
     .clk             (clk),
     .rst_n           (rst_n),
+    .presetn         (presetn),
     .test_mode       (test_mode),
     .async_rst_n     (async_rst_n),
     .port_enable     (port_enable),
+    .table_clear     (table_clear),
     .core_rst_n      (core_rst_n),
     .partition_rst_n (partition_rst_n)
   );
@@ -156,6 +160,7 @@ module gbdt_cluster
     .rst_n              (core_rst_n),
     .async_rst_n        (async_rst_n),
     .port_enable        (port_enable),
+    .table_clear        (table_clear),
     .test_mode          (test_mode),
     .config_valid       (config_valid),
     .s_axis_tvalid      (s_axis_tvalid),
@@ -168,6 +173,7 @@ module gbdt_cluster
     .vector_taken       (vector_taken),
     .table_waiting      (table_waiting),
     .document_beat_seen (document_beat_seen),
+    .input_idle         (input_idle),
     .issue_valid        (issue_valid),
     .issue_table        (issue_table),
     .issue_beat         (issue_beat),
@@ -238,6 +244,7 @@ module gbdt_cluster
     .out_take           (out_take),
     .table_waiting      (table_waiting),
     .document_beat_seen (document_beat_seen),
+    .input_idle         (input_idle),
     .idle_timeout       (idle_timeout),
     .batch_returned     (batch_returned),
     .vector_taken       (vector_taken),
@@ -417,7 +424,7 @@ module gbdt_cluster
     .apb_prdata    (apb_prdata),
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
-    .preset_n      (preset_n),
+    .apb_reset_n   (apb_reset_n),
     .request       (request),
     .request_write (request_write),
     .request_index (request_index),
@@ -426,12 +433,12 @@ module gbdt_cluster
     .done          (done),
     .error         (error),
     .read_data     (read_data),
-    .core_up       (core_up)
+    .core_status   (core_status)
   );
 
   cdc u_cdc (
     .pclk          (pclk),
-    .preset_n      (preset_n),
+    .apb_reset_n   (apb_reset_n),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
     .request       (request),
@@ -442,7 +449,7 @@ module gbdt_cluster
     .done          (done),
     .error         (error),
     .read_data     (read_data),
-    .core_up       (core_up),
+    .core_status   (core_status),
     .clk           (clk),
     .core_rst_n    (core_rst_n),
     .counter       (counter),

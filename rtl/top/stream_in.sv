@@ -9,6 +9,7 @@ module stream_in
   input  logic         rst_n,
   input  logic         async_rst_n,
   input  logic         port_enable,
+  input  logic         table_clear,
   input  logic         test_mode,
   input  logic         config_valid,
 
@@ -23,6 +24,7 @@ module stream_in
   input  logic         vector_taken,
   output logic         table_waiting,
   output logic         document_beat_seen,
+  output logic         input_idle,
 
   output logic         issue_valid,
   output logic         issue_table,
@@ -42,6 +44,9 @@ module stream_in
   logic         ready;
   logic         accept;
   logic         pop;
+  logic         running;
+  logic         keep_main;
+  logic         keep_skid;
 
   logic         main_valid;
   logic         main_load;
@@ -81,9 +86,12 @@ module stream_in
   // Input register with skid
   // ==========================================================================
 
+  assign running       = rst_n & port_enable;
   assign accept        = s_axis_tvalid & ready & port_enable;
   assign s_axis_tready = ready & async_rst_n;
-  assign main_load     = !main_valid | pop;
+  assign keep_main     = main_valid & main_dest;
+  assign keep_skid     = skid_valid & skid_dest;
+  assign main_load     = running ? (!main_valid | pop) : !keep_main;
   assign skid_next     = main_load ? 1'b0 : (skid_valid | accept);
 
   clock_gate u_skid_gate (
@@ -114,10 +122,16 @@ module stream_in
     main_last <= skid_valid ? skid_last : s_axis_tlast;
   end
 
+  // A core reset drops the document beats held here and keeps the table
+  // beats, in their order, since their handshakes have completed.
   always_ff @(posedge clk) begin
-    if (!rst_n || !port_enable) begin
+    if (table_clear) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
+      ready      <= 1'b0;
+    end else if (!running) begin
+      main_valid <= keep_main | keep_skid;
+      skid_valid <= keep_main & keep_skid;
       ready      <= 1'b0;
     end else begin
       main_valid <= main_load ? (skid_valid | accept) : 1'b1;
@@ -147,7 +161,7 @@ module stream_in
     drop_table     = 1'b0;
     end_discard    = 1'b0;
 
-    if (main_valid && port_enable) begin
+    if (main_valid && running) begin
       if (main_dest) begin
         // table beat: first end an open document, then wait for the drain
         if (in_document) begin
@@ -228,11 +242,13 @@ module stream_in
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       document_beat_seen <= 1'b0;
+      input_idle         <= 1'b0;
       document_accepted  <= 1'b0;
       document_malformed <= 1'b0;
       table_dropped      <= 1'b0;
     end else begin
       document_beat_seen <= accept & !s_axis_tdest;
+      input_idle         <= ready & port_enable & !s_axis_tvalid;
       document_accepted  <= issue_valid & !main_dest & last_beat;
       document_malformed <= abort_document | short_document;
       table_dropped      <= drop_table;

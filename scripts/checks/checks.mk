@@ -2,7 +2,8 @@
 # checks.mk : the project's own sign-off checks and their bad cases
 # ============================================================================
 
-.PHONY: own-scan own-isolation own-xcheck own-flat-timing own-counts own-floorplan signoff-own signoff-own-selftest
+.PHONY: own-scan own-isolation own-xcheck own-reset-window own-flat-timing own-counts own-floorplan signoff-own
+.PHONY: signoff-own-selftest
 .PHONY: own-eco-changes signoff-own-eco
 
 OWN_CHECKS            = scripts/checks
@@ -36,6 +37,11 @@ own-isolation:
 own-xcheck:
 	$(OWN_PYTHON) $(OWN_CHECKS)/xcheck.py --work $(OWN_WORK)/xcheck
 
+# APB transfers against rst_n and presetn asserted near each pclk edge, on
+# the APB side synthesized to generic gates with a delay per instance.
+own-reset-window:
+	$(OWN_PYTHON) $(OWN_CHECKS)/reset_window.py --work $(OWN_WORK)/reset_window
+
 own-flat-timing:
 	$(OWN_PYTHON) $(OWN_CHECKS)/flat_timing.py --work $(OWN_WORK)/flat \
 	  --top-dir $(OWN_TOP_SIGNOFF) --partition-dir $(OWN_PARTITION_SIGNOFF) --revision $(OWN_REVISION)
@@ -67,10 +73,10 @@ own-eco-changes:
 	exit $$status
 
 # Every check runs even when an earlier one fails, so that one run gives
-# all six result lines.
+# all seven result lines.
 signoff-own:
 	@status=0; \
-	for check in own-scan own-isolation own-xcheck own-flat-timing own-counts own-floorplan; do \
+	for check in own-scan own-isolation own-xcheck own-reset-window own-flat-timing own-counts own-floorplan; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

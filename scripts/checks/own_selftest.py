@@ -155,6 +155,13 @@ def rtl_fault(fault):
     return make
 
 
+def reset_window_fault(fault):
+    def make(found, work):
+        output = os.path.join(work, fault)
+        return [PYTHON, f"{CASES}/reset_window_faults.py", fault, output], output
+    return make
+
+
 def spef_fault(fault):
     def make(found, work):
         output = os.path.join(work, "gbdt_partition")
@@ -190,6 +197,12 @@ def cases():
         ("xcheck_apb_error", "xcheck", rtl_fault("xcheck_apb_error"),
          lambda found, made, work: [PYTHON, f"{CHECKS}/xcheck.py", "--rtl", made, "--work", work],
          "unknown apb_pslverr"),
+        ("reset_window_core", "reset window", reset_window_fault("reset_window_core"),
+         lambda found, made, work: [PYTHON, f"{CHECKS}/reset_window.py", "--rtl", made, "--work", work],
+         "completed with pslverr"),
+        ("reset_window_apb", "reset window", reset_window_fault("reset_window_apb"),
+         lambda found, made, work: [PYTHON, f"{CHECKS}/reset_window.py", "--rtl", made, "--work", work],
+         "master held: "),
         ("flat_missing", "flat", None,
          lambda found, made, work: flat(found, top=os.path.join(work, "absent.v"), work=work),
          "missing top netlist"),
@@ -220,6 +233,7 @@ def baselines(found, work):
         "scan cluster":   lambda: scan(found, cluster=True, work=os.path.join(work, "scan_cluster")),
         "isolation":      lambda: isolation(work=os.path.join(work, "isolation")),
         "xcheck":         lambda: [PYTHON, f"{CHECKS}/xcheck.py", "--work", os.path.join(work, "xcheck")],
+        "reset window":   lambda: [PYTHON, f"{CHECKS}/reset_window.py", "--work", os.path.join(work, "reset_window")],
         "flat":           lambda: flat(found, work=os.path.join(work, "flat")),
         "counts":         lambda: counts(found),
         "counts eco":     lambda: counts(found, revision="eco"),

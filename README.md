@@ -19,7 +19,17 @@ west end, the ID FIFO register file at the east end, the monitor keep-out
 
 ## Status
 
-Release 1.1 is the current state of this block. Its base revision is
+The RTL at this commit mends four faults of the top level's reset and
+idle handling: a table beat taken before a core reset was lost, the
+`pclk` side took decisions from reset levels that change at any moment,
+an APB reset caused slave errors and a short core reset a wrong STATUS,
+and the cluster's own input stall counted towards IDLE_TIMEOUT. The bench
+tests each case, and the own check `own-reset-window` times the APB side
+on a gate netlist with delays. This RTL has not yet been laid out: the
+layout, sign-off and figures below are release 1.1's, built from the RTL
+of commit 2bff161.
+
+Release 1.1 is the last laid-out state of this block. Its base revision is
 **signed off** at both levels at 1.067 GHz: `gbdt_partition` and
 `gbdt_cluster` give SIGNOFF PASS. Its ECO revision at
 1.100 GHz is built and meets timing, and is **not signed off**. Its

@@ -304,8 +304,9 @@ ci-floorplan: ci-partition
 	$(MAKE) --no-print-directory top-check-floorplan check-floorplan-selftest
 
 # Lock, design description, testbench, coverage and mutants of both levels,
-# and lock and design description of the ECO revision. The partition is
-# tested where it stands, by the cluster's testbench.
+# lock and design description of the ECO revision, and the reset window
+# check on the RTL. The partition is tested where it stands, by the
+# cluster's testbench.
 .PHONY: ci-function
 ci-function:
 	signoff run signoff/gbdt_partition.toml --only lock,design,bench,coverage,mutants \
@@ -314,3 +315,4 @@ ci-function:
 	  --out build/signoff/ci_gbdt_cluster
 	signoff run signoff/gbdt_partition_eco.toml --only lock,design --out build/signoff/ci_gbdt_partition_eco
 	signoff run signoff/gbdt_cluster_eco.toml --only lock,design --out build/signoff/ci_gbdt_cluster_eco
+	$(MAKE) --no-print-directory own-reset-window

@@ -238,7 +238,8 @@ KLayout and Python 3 with NumPy.
     make ci
 
 `.ci/run` checks the tools and calls it. It runs `signoff run --only
-lock,design,bench,coverage,mutants` at both levels; the partition's
+lock,design,bench,coverage,mutants` at both levels; the reset window
+check on the RTL; the partition's
 synthesis, floorplan and global placement, failing on an unconstrained
 endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply; `signoff run --early` on the placed partition and on the top's

@@ -99,20 +99,35 @@ presetn   active low, asserted and released at any time, held low for at
           least one ``pclk`` period
 ========  ==================================================================
 
+At power-up ``rst_n`` and ``presetn`` must be low together for at least
+four ``clk`` cycles with ``clk`` running. The input register and skid
+register of the feature stream hold random contents until then, and only
+both resets together clear them. Otherwise a random word held there can be
+executed as a table beat once the core leaves reset.
+
 Both resets are synchronized inside the cluster. The cluster's constraints
 time them as asynchronous inputs, bounded to one period of their clock and
 without a hold check. ``s_axis_tready`` and ``m_axis_tvalid`` fall in the
 cycle in which ``rst_n`` is asserted, through the synchronizer's
 asynchronous clear, and ``apb_pready`` does the same for ``presetn``. When
-``rst_n`` falls close to a ``clk`` edge, the source can still see a beat
-taken that the reset drops. This does no harm, because a core reset drops
-the documents in flight anyway. The source should restart at a document
-boundary after a core reset, since the rest of a cut document ends as a
-malformed document. The core leaves reset at least 8 ``clk`` cycles after
-``rst_n`` rises, and ``s_axis_tready`` rises only once the configuration
-has been reloaded. ``STATUS[0]`` reads 1 from the moment ``rst_n`` falls
-until that reload has completed, and can still read 1 for a few ``pclk``
-cycles after ``s_axis_tready`` rises.
+``rst_n`` falls close to a ``clk`` edge, the source can still see a document
+beat taken that the reset drops. This does no harm, because a core reset
+drops the documents in flight anyway. A table beat that the source saw
+taken is always executed, after the reset if it was still waiting for the
+drain, unless ``presetn`` was low together with ``rst_n``. A table beat
+offered at the first ``clk`` edge after ``rst_n`` falls is taken and
+executed as well, although the source saw ``s_axis_tready`` fall. If the
+source sends it again, it writes the same word again, which does no harm,
+and a beat with a code 5 to 15 is then counted twice in ``TABLE_DROPPED``.
+The source should restart at a document boundary after a core reset, since
+the rest of a cut document ends as a malformed document.
+
+The core leaves reset 16 ``clk`` cycles after ``rst_n`` rises, and
+``s_axis_tready`` rises only once the configuration has been reloaded, at
+most eight ``pclk`` cycles after ``rst_n`` rises while ``presetn`` is
+high. ``STATUS[0]`` reads 1 from the moment ``rst_n`` falls until that
+reload has completed, and can still read 1 for up to five ``pclk`` cycles
+after ``s_axis_tready`` rises.
 
 The clock tree of the cluster starts at the ``clk`` and ``pclk`` pins, and
 the chip balances its 16 clusters against the insertion delays below.
@@ -341,8 +356,9 @@ the port interface, section 4.1. The sequence is as follows.
 ====  ==========================================================  ==========
 Step  Action                                                      Beats
 ====  ==========================================================  ==========
-1     Release ``presetn`` and ``rst_n`` in either order. Wait     none
-      until ``STATUS[0]`` reads 0.
+1     Hold ``presetn`` and ``rst_n`` low together for at least    none
+      four ``clk`` cycles (section 3), then release them in
+      either order. Wait until ``STATUS[0]`` reads 0.
 2     Write ``IDLE_TIMEOUT`` over APB if 64 cycles does not suit  none
       the traffic.
 3     Load border 0 and border 1 of each border set in use        16 per set
@@ -370,21 +386,28 @@ border set is best loaded into an unused set number while scoring goes on,
 and then selected with one beat.
 
 A core reset keeps the tables and ``IDLE_TIMEOUT`` but selects border set
-0, so a border set select must be sent again before scoring resumes. An APB
+0, so a border set select must be sent again before scoring resumes. Table
+beats taken before the reset are executed after it, unless ``presetn`` was
+low together with ``rst_n``, in which case they must be sent again. An APB
 reset returns ``IDLE_TIMEOUT`` to 64 cycles and leaves the tables and the
 scoring alone. Core counters read over APB during a core reset return 0
 with ``apb_pslverr`` set. ``CYCLES`` counts from the release of the
-stretched core reset, at least 8 ``clk`` cycles after ``rst_n`` rises. An
-APB address that is not a multiple of 4 is treated as unmapped and
-completes with ``apb_pslverr``.
+stretched core reset, 16 ``clk`` cycles after ``rst_n`` rises. An APB
+address that is not a multiple of 4 is treated as unmapped and completes
+with ``apb_pslverr``.
 
-``IDLE_TIMEOUT`` sets how many cycles without a document beat close a
-partial batch. A partial batch costs as long as a full one, so a value
-shorter than the usual gap between documents lowers throughput, and a long
-value delays the score of the last document of a burst by that many cycles.
-The idle cycles count from the later of the last document beat and the
-opening of the batch. A value of 0 closes the batch in the first cycle
-without a document beat.
+``IDLE_TIMEOUT`` sets how many idle cycles close a partial batch. An idle
+cycle is one in which ``s_axis_tready`` is high and no beat is offered.
+Cycles in which the cluster holds ``s_axis_tready`` low do not count, so a
+source that offers its beats back to back never closes a batch early,
+whatever the value. The idle cycles count from the later of the last
+document beat and the opening of the batch, and a value of 0 closes the
+batch at the first idle cycle. A partial batch costs as long as a full one,
+so a value shorter than the usual gap between documents lowers throughput,
+and a long value delays the score of the last document of a burst by that
+many cycles. A lone document's score leaves 159 ``clk`` cycles after its
+last beat at a value of 0, and ``IDLE_TIMEOUT`` + 160 cycles after it at
+any other value.
 
 8.3 Throughput
 --------------

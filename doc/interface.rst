@@ -106,12 +106,19 @@ AXI4-Stream rules: once ``m_axis_tvalid`` is high, it stays high and
 --------------------------
 
 Documents are scored in batches of up to ``LANES``. A batch closes when it
-holds ``LANES`` documents, when a table beat arrives, or when no document
-beat has been accepted for ``IDLE_TIMEOUT`` cycles while a batch is open, so
-a partial batch is always scored. Each partition scores a batch against its
-128 trees in at most 160 cycles sustained for uniform random, skewed,
-identical and all-zero documents, so the cluster delivers a document at
-least every 160/``LANES`` = 53.3 cycles while the input and output keep up.
+holds ``LANES`` documents, when a table beat with a code 0 to 4 arrives, or
+after ``IDLE_TIMEOUT`` idle cycles, so a partial batch is always scored. An
+idle cycle is one in which ``s_axis_tready`` is high and ``s_axis_tvalid``
+is low. Cycles in which the cluster holds ``s_axis_tready`` low do not
+count. The count starts again at each document beat taken and when a batch
+opens, and a timeout of 0 closes the batch at the first idle cycle. The
+close can come one cycle later than this count.
+
+Each partition scores a batch against its 128 trees in at most 160 cycles
+sustained for uniform random, skewed, identical and all-zero documents, so
+the cluster delivers a document at least every 160/``LANES`` = 53.3 cycles
+while the input and output keep up. This holds at every value of
+``IDLE_TIMEOUT``, because a source that keeps up leaves no idle cycle.
 
 The bound depends on the reads spreading over the four banks. A model and
 documents chosen so that every read of a batch falls on one bank need two
@@ -157,9 +164,10 @@ words.
 4.2 Order against documents
 ---------------------------
 
-Table beats are accepted only between documents, and every table beat is
-executed. A table beat is held, with ``s_axis_tready`` low, until every
-complete document accepted before it has been scored, and is then executed.
+Every table beat is executed. One that arrives inside a document first ends
+that document as malformed (section 5). A table beat is held, with
+``s_axis_tready`` low, until every complete document accepted before it has
+been scored, and is then executed.
 Every document accepted after a table beat is scored with the tables as that
 beat left them. A border set select therefore applies to the documents that
 follow it, and not to any before it.
@@ -195,26 +203,48 @@ step with its clock.
 6.1 Core reset
 --------------
 
-While ``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are 0; both
+While ``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are 0. Both
 fall as soon as ``rst_n`` falls, not at the next edge, so no transfer
 completes on either stream in or after the cycle in which the reset is
 asserted. A core reset drops every document in flight and every score not
 yet taken, clears the core counters, selects border set 0 and keeps the
-contents of every table. After ``rst_n`` rises the block stays in reset for
-at least 8 further ``clk`` cycles, reloads its copy of the configuration from
-the APB registers, and only then raises ``s_axis_tready``. A beat presented in
-the first cycle after ``rst_n`` rises is held by the source and accepted once
-``s_axis_tready`` rises. The APB port keeps working during a core reset
-(section 7.3).
+contents of every table.
+
+A core reset loses no table beat whose handshake has completed. A beat on
+its way to a table is written before the reset reaches the write path, and
+the beats still held for the drain are kept, in order, and executed once
+the core has left reset. A held border set select therefore applies after
+the reset. When ``s_axis_tready`` was high before ``rst_n`` fell, a table
+beat offered at the first ``clk`` edge after the fall is taken as well,
+although ``s_axis_tready`` is already low, and is executed in the same way.
+The held table beats are dropped instead when ``rst_n`` and ``presetn`` are
+low together, and can be dropped when one of them rises less than two
+``clk`` cycles before the other falls.
+
+After ``rst_n`` rises the block stays in reset for 16 further ``clk``
+cycles, reloads its copy of the configuration from the APB registers, and
+only then raises ``s_axis_tready``. While ``presetn`` is high,
+``s_axis_tready`` rises at most eight ``pclk`` cycles after ``rst_n`` rises.
+If ``presetn`` is low when the stretched reset ends, the reload, and with it
+``s_axis_tready``, waits until ``presetn`` has risen, and ``s_axis_tready``
+then rises at most seven ``pclk`` cycles after ``presetn`` rises. A beat
+presented in the first cycle after ``rst_n`` rises is held by the source and
+accepted once ``s_axis_tready`` rises. The APB port keeps working during a
+core reset (section 7.3).
 
 6.2 APB reset
 -------------
 
 While ``presetn`` is low, ``apb_pready`` is 0 and no APB transfer completes.
 The APB reset returns IDLE_TIMEOUT to its reset value and leaves the core
-counters alone, since they live in the core. Once ``presetn``
-rises, the reset values are sent to the core's copy of the configuration.
-Scoring carries on during an APB reset.
+counters alone, since they live in the core. Once ``presetn`` rises, the
+reset values are sent to the core's copy of the configuration. A write of
+IDLE_TIMEOUT cut off by the reset can still reach the core's copy, which
+keeps that value until this reload. An access started in the first ``pclk``
+cycle after ``presetn`` rises waits until the register block has left reset
+and, for a core access, until the reload, and then completes normally.
+Scoring carries on during an APB reset, except after a core reset that ends
+within it (section 6.1).
 
 7 Registers
 ===========
@@ -248,32 +278,49 @@ Offset   Name             Type  Reset       Content
 Registers 0x010 to 0x030 live in the core and are read through the clock
 crossing. A partition is busy from the cycle its first vector of a batch
 arrives until the last partial score of its last batch has been sent.
+MALFORMED and TABLE_DROPPED count when the cluster handles the deciding
+beat, which can be some cycles after its handshake while ``s_axis_tready``
+is low.
 
 7.2 Access rules
 ----------------
 
 - Bits [31:16] of IDLE_TIMEOUT read 0 and ignore writes. ``apb_pstrb``
-  selects the bytes written. A value of 0 closes an open batch in the first
-  cycle without a document beat.
+  selects the bytes written. IDLE_TIMEOUT counts idle cycles, in which
+  ``s_axis_tready`` is high and ``s_axis_tvalid`` is low, and a value of 0
+  closes an open batch at the first of them. The close can come one cycle
+  later than this count (section 3.5).
 - A write to IDLE_TIMEOUT completes only when the core has taken the new
   value. It may take several ``pclk`` cycles.
 - A write to a read-only register, and any access to an unmapped address,
   completes with ``apb_pslverr`` = 1, changes nothing and reads 0.
-- ``apb_pprot`` is ignored. Any number of wait states may occur.
+- ``apb_pprot`` is ignored. Every access completes with at most 17 wait
+  states while ``presetn`` is high.
 
 7.3 Accesses during a core reset
 --------------------------------
 
 ID, STATUS and reads of IDLE_TIMEOUT need no core and complete normally. A
 write to IDLE_TIMEOUT and a read of any core register, started while the core
-is in reset, completes with ``apb_pslverr`` = 1 and changes nothing; a read
-returns 0. The same holds when a core reset is asserted at least one ``pclk``
-cycle before such an access would otherwise complete. A reset asserted closer
-to completion may let the access complete normally, and the value stays
-consistent because every core reset reloads the committed configuration. An
-access never hangs because of a core reset. STATUS[0] reads 1 from the
-assertion of ``rst_n`` until the core has reloaded its configuration, so it
-can fall a few ``pclk`` cycles after ``s_axis_tready`` rises.
+is in reset, completes with ``apb_pslverr`` = 1 and changes nothing, and a
+read returns 0. The same holds when a core reset is asserted at least four
+``pclk`` cycles before such an access would otherwise complete. A reset
+asserted closer to completion may let the access complete normally, and the
+value stays consistent because every core reset reloads the committed
+configuration. An access crossed by a core reset completes either normally
+or with ``apb_pslverr`` = 1, never with a mix of the two, with one
+exception. A core reset of about one ``clk`` cycle, asserted within about
+1.3 ns after the ``pclk`` edge two before the decision, can end before the
+APB side has seen it. The core then answers the access a second time, with
+an error, while the APB side takes the first answer, so a read can return
+some bits of either answer. A write stays consistent, because the reload
+after the reset gives the core the committed value.
+
+A core access started after ``rst_n`` rises and before STATUS[0] falls
+either completes with ``apb_pslverr`` = 1 or waits for the reload and
+completes normally. STATUS[0] reads 1 from the assertion of ``rst_n`` until
+the core has reloaded its configuration, so it can still read 1 for up to
+five ``pclk`` cycles after ``s_axis_tready`` rises.
 
 8 Where requests meet
 =====================
@@ -291,8 +338,10 @@ one address or resource.
   score, because the sum is exact.
 - Two lanes reaching one word of one bank in one tree: one read serves both.
 - An APB write of IDLE_TIMEOUT against the core's reload after a core reset:
-  the core's copy ends equal to the committed APB value; a batch closes on
-  either the old or the new timeout.
+  the core's copy ends equal to the committed APB value, and a batch closes
+  on either the old or the new timeout.
+- A table beat held for the drain against a core reset: it is executed after
+  the reset (section 6.1).
 - Resets: sections 6 and 7.3.
 
 9 Partition interface

@@ -133,21 +133,28 @@ beat (``s_axis_tdest`` = 1) carries a table code and address in
 change of the model is ordered with the documents. There is no other load
 path.
 
-A table beat is accepted only between documents. It waits in stream_in's
-two-entry input buffer, an input register and a skid register behind it,
-until every complete document accepted before it has been scored, and is
-then executed. ``s_axis_tready`` is registered, so the skid register takes
-the beat that arrives in the cycle in which the input register stalls, and
-``s_axis_tready`` then stays low until the table beat leaves. The top
-decides the drain from its count of batches sent minus result sets
-received, not from a status level that crosses the boundary late.
+Every table beat is executed. One that arrives inside a document first ends
+that document as malformed (port interface, section 5). A table beat with a
+code 0 to 4 waits in stream_in's two-entry input buffer, an input register
+and a skid register behind it, until every complete document accepted before
+it has been scored, and is then executed. ``s_axis_tready`` is registered,
+so the skid register takes the beat that arrives in the cycle in which the
+input register stalls, and ``s_axis_tready`` then stays low until the table
+beat leaves. The top decides the drain from its count of batches sent minus
+result sets received, not from a status level that crosses the boundary
+late.
 
-A batch closes when it holds ``LANES`` documents, when a table beat
-arrives, or after ``IDLE_TIMEOUT`` cycles without a document beat, so a
-partial batch is always scored. The idle cycles count from the later of the
-last document beat and the opening of the batch. A batch that opens after a
-stall of the input therefore does not close at once. A timeout of 0 closes
-the batch in the first cycle without a document beat.
+A batch closes when it holds ``LANES`` documents, when a table beat with a
+code 0 to 4 arrives, or after ``IDLE_TIMEOUT`` idle cycles, so a partial
+batch is always scored. A table beat with a code 5 to 15 is dropped without
+a drain and leaves an open batch open. An idle cycle is one in which
+``s_axis_tready`` is high and no beat is offered. Cycles in which the
+cluster holds ``s_axis_tready`` low do not count, so a batch that opens
+while the input is stalled waits for the next document instead of closing
+before its beats can arrive. The idle cycles count from the later of the
+last document beat and the opening of the batch, and a timeout of 0 closes
+the batch at the first idle cycle. stream_in registers the idle condition
+for the broadcast, so the close can come one cycle later than this count.
 
 Malformed input is handled as in "Carthage-GBDT cluster: port interface",
 section 5. A table beat inside a document ends it as malformed, and the
@@ -192,8 +199,7 @@ two open batches (2 x ``LANES`` = 6 documents) or in its result FIFO
 the broadcast, one in the assembly slots of doc_assembler and one in its
 output register. The merge adder and stream_out hold at most two documents
 between them, the output credit of score_merge. The FIFO therefore holds at
-most 18 IDs, under a third of its depth. Its full flag still holds
-``s_axis_tready`` low as a backstop.
+most 18 IDs, under a third of its depth.
 
 2.5 Registers
 -------------
@@ -203,7 +209,7 @@ apb_regs decodes the word address ``apb_paddr[11:2]``. An address with
 completes with ``apb_pslverr``, changes nothing and reads 0. ID, STATUS and
 reads of IDLE_TIMEOUT are served in apb_regs after one wait state. A write
 of IDLE_TIMEOUT and a read of a counter wait for the cdc handshake with the
-core.
+core, and take 8 wait states when undisturbed.
 
 3 Partition
 ===========
@@ -384,12 +390,18 @@ generated inside the cluster.
 
 ``rst_n`` is asserted asynchronously and passes a two-stage synchronizer
 (reset_sync) that asserts at once and releases on a ``clk`` edge. Its output
-then passes two ordinary flops, so that a synchronous reset in the core
-starts and ends on a clock edge. A late asynchronous assertion fed straight
-into synchronous-reset logic could otherwise half-reset a table-write path
-in one cycle and corrupt an SRAM word. Two flops are used because the first
-can go metastable on such an assertion. A counter then stretches the reset
-to at least 8 cycles. The partitions take a registered copy on their
+then passes a chain of five ordinary flops, so that a synchronous reset in
+the core starts and ends on a clock edge. A late asynchronous assertion fed
+straight into synchronous-reset logic could otherwise half-reset a
+table-write path in one cycle and corrupt an SRAM word. The first two flops
+are needed because the first can go metastable on such an assertion. The
+input stops taking beats after the first flop and stays stopped until the
+whole chain is clear, so that a short pulse cannot reopen it before the core
+reset has begun. The last three flops (``DRAIN_CYCLES``) give a table beat
+that stream_in issued before the input stopped the time to reach its table
+before the write path is reset. The stretcher then holds the core reset low
+from the sixth ``clk`` edge after ``rst_n`` falls to the 16th edge after it
+rises, at least 10 cycles. The partitions take a registered copy on their
 ``rst_n`` port, and the top's registers that face the partition ports are
 reset from the same delayed copy, so no value from before a reset crosses
 the boundary after it. All registers but those of the synchronizers have a
@@ -401,39 +413,83 @@ asserted synchronizer output, not by the delayed reset, so they fall in the
 cycle in which ``rst_n`` is asserted. That gate can change within a cycle.
 This is the accepted cost of an asynchronous reset at a port. The
 constraints bound the path from ``rst_n`` to these outputs to one ``clk``
-period without a hold check, with the reason written beside the bound.
+period without a hold check, with the reason written beside the bound. The
+input register takes beats on its registered ready and the first delay
+flop, so a beat offered at the first ``clk`` edge after ``rst_n`` falls is
+still taken, although ``s_axis_tready`` is already low.
 
 A core reset alone has the following effect:
 
 - the documents in flight and the scores not yet taken are dropped;
+- the table beats held in stream_in's input register and skid register are
+  kept, in order, and executed once the core has left reset, while the
+  document beats held there are dropped;
 - the core counters are cleared and border set 0 is selected;
 - the contents of all SRAMs are kept;
 - once the stretched reset ends, the cdc reloads the core copies of the
   configuration from apb_regs, and only then does ``s_axis_tready`` rise.
 
-Software must therefore select the border set again before scoring. During
-a core reset the APB port keeps answering. An access that needs the core
-completes with ``apb_pslverr`` and changes nothing, and a configuration
+Software must therefore select the border set again before scoring, after
+any select that was held. The input register and skid register hold any
+value after power-up, so their held table beats are cleared only when both
+resets are asserted together. A second synchronizer of ``presetn`` on
+``clk``, with two ordinary flops behind it, gives this condition. The
+clear is registered and reaches the input registers at the fourth ``clk``
+edge after both synchronizer outputs have fallen, so at power-up both
+resets must be low together for at least four ``clk`` cycles. A core reset
+that overlaps an APB reset, or comes within two ``clk`` cycles of one,
+therefore drops the held table beats.
+
+During a core reset the APB port keeps answering. An access that needs the
+core completes with ``apb_pslverr`` and changes nothing, and a configuration
 write is committed in apb_regs only when the core acknowledges its copy.
 
-``STATUS[0]`` reads 1 from the moment ``rst_n`` falls until the reload has
-completed. The cdc sees the assertion at once through a reset synchronizer
-of its own in the ``pclk`` domain, and clears the bit only when the core's
-acknowledge of the reload has crossed back through two ``pclk`` flops. The
-bit can therefore still read 1 for a few ``pclk`` cycles after
-``s_axis_tready`` rises. ``CYCLES`` counts every ``clk`` cycle from the
-release of the stretched reset.
+The cdc has a reset synchronizer of its own for ``rst_n`` in the ``pclk``
+domain. Its output gates ``STATUS[0]`` directly, so the bit reads 1 from
+the moment ``rst_n`` falls. Every other decision on ``pclk`` takes the core
+reset from two ordinary flops behind it, as on ``clk``, because separate
+cones that each see a level falling at any moment could take one decision
+on both sides of an edge. The cdc takes an access's decision two
+``pclk`` edges before the access completes, so a core reset fails an access
+when it is asserted at least four ``pclk`` cycles before the access would
+otherwise complete.
+
+The ``pclk`` copy of the core's configuration-valid flag passes two
+``pclk`` flops and is cleared by the delayed core reset, not by the APB
+reset, which leaves the core configured. ``STATUS[0]`` falls when this copy
+is set after the reload, normally within two ``pclk`` cycles after
+``s_axis_tready`` rises. A reload that the cdc starts after a new ``rst_n``
+assertion, before its delayed copy has fallen, is served by the core once
+that reset ends, so ``s_axis_tready`` can then rise while the ``pclk`` side
+still holds the reset. ``STATUS[0]`` therefore falls at most five ``pclk``
+cycles after ``s_axis_tready`` rises. ``CYCLES`` counts every ``clk`` cycle
+from the release of the stretched reset.
 
 4.3 APB reset
 -------------
 
 ``presetn`` passes a two-stage synchronizer in the ``pclk`` domain, and
 ``apb_pready`` is gated by its asynchronously asserted output, so no
-APB transfer completes while ``presetn`` is asserted. An APB reset alone
-returns apb_regs to its reset values, and once ``presetn`` is released the
-reset values are sent to the core copies. Scoring continues throughout. A
-crossing request in flight when ``presetn`` is asserted is abandoned, and no
-core copy or counter changes because of it.
+APB transfer completes while ``presetn`` is asserted. Every register of
+apb_regs and of the cdc's ``pclk`` side takes the reset from two ordinary
+flops behind the synchronizer, as on ``clk``, so they run on for two
+``pclk`` edges after the assertion. The master of an interrupted transfer
+can change its outputs in that time, and apb_regs can then raise a request
+from a torn access. The cdc therefore takes a request two ``pclk`` cycles
+after apb_regs raises it, so that the reset clears such a request before
+the core sees it.
+
+An APB reset alone returns apb_regs to its reset values, and once
+``presetn`` is released the reset values are sent to the core copies.
+Scoring continues throughout, except after a core reset that ends within
+the APB reset, whose reload waits for ``presetn`` to rise. A crossing
+request in flight when ``presetn`` is asserted is abandoned and changes no
+counter. A write of ``IDLE_TIMEOUT`` whose handshake with the core had
+begun can still reach the core copy, which keeps that value until the
+reload after ``presetn`` rises. An access that starts in the first ``pclk``
+cycle after ``presetn`` rises waits until the delay flops release the
+registers and, for a core access, until that reload, and then completes
+normally with 16 wait states.
 
 4.4 Modes
 ---------

@@ -104,7 +104,10 @@ Plusargs                 Stimulus and checks                                    
                          ``DOCS_IN`` and ``DOCS_OUT`` read exactly.
 +test=idle +seed=8       Partial batches at ``IDLE_TIMEOUT`` 64, 300, 1000,      R7
                          600 with documents 350 cycles apart, and 0. A full
-                         batch does not wait for the timeout.
+                         batch does not wait for the timeout. At
+                         ``IDLE_TIMEOUT`` 0, 1 and 2, 72 documents each with
+                         a beat offered in every cycle stay within 160
+                         cycles per batch.
 +test=core_reset         ``rst_n`` falls with a beat being taken and a score     R7, R8, R9,
 +seed=9                  waiting, a beat is offered in the first cycle after     R17
                          it rises, border set 0 applies again, and a partial
@@ -112,13 +115,24 @@ Plusargs                 Stimulus and checks                                    
                          the reset. A one-cycle pulse and three longer pulses
                          in mid-traffic, and a pulse while every table is
                          rewritten with its own contents. Exact scores after
-                         each reset, counters restart.
+                         each reset, counters restart. Then 36 table beats
+                         (leaf, descriptor, border 0 and 1) that change a
+                         later score, each taken behind a document and cut
+                         by ``rst_n`` 0 to 120 cycles after its handshake,
+                         before that document's score has left. After a
+                         set 0 select the next document must be scored with
+                         the word the beat wrote.
 +test=apb_reset          ``presetn`` falls in the access phase of a core read,   R9
 +seed=10                 of an ``IDLE_TIMEOUT`` write, in the cycle in which
                          ``apb_pready`` is high, and with no access, all in
                          mid-traffic. An access in the first ``pclk`` cycle
                          after each release, ``IDLE_TIMEOUT`` back at 0x40 in
                          apb_regs and in the core, 160 documents scored.
+                         After ``presetn`` low for 1 to 5 cycles, an access
+                         in the first ``pclk`` cycle after the release, 21
+                         cases, idle and in mid-traffic: STATUS reads 0x30,
+                         DOCS_IN with no error, a write of 33 committed, and
+                         a write of 900 that the core's timeout follows.
 +test=registers          Reset values, writes to every read-only register and    R7
 +seed=11                 to unmapped (including aliased) addresses, byte
                          strobes, ``CYCLES`` against elapsed time across the
@@ -128,7 +142,17 @@ Plusargs                 Stimulus and checks                                    
                          During a core reset, with one asserted as an access
                          starts and with one asserted while the core serves
                          an access, core accesses end with ``apb_pslverr``
-                         and change nothing.
+                         and change nothing. ``rst_n`` at three phases of
+                         every ``pclk`` cycle from the setup phase to past
+                         completion of a DOCS_IN read and an
+                         ``IDLE_TIMEOUT`` write: one outcome or the other,
+                         a normal one only within four ``pclk`` cycles of
+                         completion, the committed timeout used by the
+                         core, STATUS[0] 1 until the reload. ``rst_n``
+                         during the reload after an APB reset (24 cases).
+                         STATUS read 1.1 to 1.3 ``pclk`` periods after a
+                         short core reset reads 0x31 while
+                         ``s_axis_tready`` is low.
 +test=equality +seed=12  Features equal to a border and one above it, border     R19
                          extremes 0 and 0xFFFF, features between their two
                          borders, directed trees in each partition that reach
@@ -210,27 +234,29 @@ measured at ``IDLE_TIMEOUT`` = 0 in the same run, within 40 cycles.
 
 All twelve runs pass on the current RTL (``LANES`` = 3). The figures are in
 the following table, with the wall time that Verilator reports for each run
-in the sign-off bench check of the cluster. The twelve runs take 2.9 s
-together.
+in the sign-off bench check of the cluster at commit 7cf0977 with this
+bench. The twelve runs take 5.0 s together.
 
 ===============  ======  ============  ==========================================
 Run              Result  Wall time     Figures
 ===============  ======  ============  ==========================================
-workload         pass    0.19 s        batch_cycles 129
-skewed           pass    0.26 s        128 at p = 0.25, 128 at p = 0.10
-identical        pass    0.10 s        128
-zeros            pass    0.26 s        128 all zero, 128 all ones, 239 on one
+workload         pass    0.41 s        batch_cycles 129
+skewed           pass    0.38 s        128 at p = 0.25, 128 at p = 0.10
+identical        pass    0.11 s        128
+zeros            pass    0.47 s        128 all zero, 128 all ones, 239 on one
                                        bank
-backpressure     pass    0.29 s        300 scores, 60 of them in mostly
+backpressure     pass    0.33 s        300 scores, 60 of them in mostly
                                        partial batches
-tables           pass    0.21 s        88 scores
-malformed        pass    0.07 s        10 malformed, 5 table beats dropped
-idle             pass    0.18 s        159 cycles at timeout 0, each case within
-                                       3 cycles of timeout + 159
-core_reset       pass    0.24 s
-apb_reset        pass    0.13 s        160 documents of the stream scored
-registers        pass    0.87 s        BUSY0 to BUSY3 803 to 806 for 6 batches
-equality         pass    0.17 s
+tables           pass    0.25 s        88 scores
+malformed        pass    0.19 s        10 malformed, 5 table beats dropped
+idle             pass    0.35 s        159 cycles at timeout 0, each case within
+                                       3 cycles of timeout + 159, 128 cycles
+                                       per batch at full rate at timeouts 0, 1
+                                       and 2
+core_reset       pass    0.50 s        36 table beats cut by ``rst_n``, 0 lost
+apb_reset        pass    0.25 s        160 documents of the stream scored
+registers        pass    1.56 s        BUSY0 to BUSY3 803 to 806 for 6 batches
+equality         pass    0.14 s
 ===============  ======  ============  ==========================================
 
 The apb_reset run counts the documents of its stream apart from the one
@@ -249,7 +275,7 @@ figures are in the following table.
 Level       Lines   Branches  Mutants, all     Mutants, control
 ==========  ======  ========  ===============  ===================
 partition   100%    99.2%     29 of 30         17 of 20
-cluster     99.2%   98.7%     30 of 30         19 of 20
+cluster     100%    99.4%     30 of 30         18 of 20
 ==========  ======  ========  ===============  ===================
 
 The bars are 90% for lines and branches, 26 of 30 for all mutants and 14 of
@@ -288,6 +314,11 @@ write enable of ``set_masks`` in      ``started_set`` with ``started_mask``,
                                       batch only into a free one.
 ``send`` inverted as the enable of    ``result_lane`` is a partition output
 ``result_lane`` in ``result_port``    that the cluster leaves unconnected.
+``load_needed`` cleared in the cdc    A reload cut by a core reset is started
+when a core reset cuts a reload       again anyway, because the core reset
+                                      clears the ``pclk`` copy of
+                                      configuration-valid, and a cleared
+                                      copy starts a reload by itself.
 ====================================  ========================================
 
 7 Assumptions
@@ -297,14 +328,13 @@ The port interface leaves some points open, and the bench takes the
 narrowest reading that is consistent with it.
 
 - Bits of ``STATUS`` other than [0] and [7:4] read 0.
-- ``STATUS[0]`` may still read 1 for a few ``pclk`` cycles after
+- ``STATUS[0]`` may still read 1 for up to five ``pclk`` cycles after
   ``s_axis_tready`` rises, so the bench polls it for up to 20 reads.
 - ``CYCLES`` is checked by its increase between two reads against the
   elapsed time, and only loosely against the time since the reset, because
   the cycle at which counting starts is not specified.
-- The counters are not checked after an APB reset. They live in the core
-  and are cleared by a core reset, while an APB reset "returns every
-  register to its reset value", and the two rules disagree for them.
+- After an APB reset, DOCS_IN is checked exactly when the core is idle
+  and within one document while documents stream in.
 - A core write or read that starts while ``rst_n`` is already low at the
   core, before the APB side can know of it, is expected to end with
   ``apb_pslverr``, as section 7.3 requires.

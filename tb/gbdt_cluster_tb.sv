@@ -35,6 +35,10 @@ module gbdt_cluster_tb;
   localparam int APB_WAIT_LIMIT     = 400;
   localparam int RESET_HOLD_CYCLES  = 8;
 
+  // A core access completes normally only if rst_n falls within this many
+  // pclk periods of its completion, and with apb_pslverr otherwise.
+  localparam real CORE_RESET_SEEN_PERIODS = 4.0;
+
   // A partial batch must be scored IDLE_TIMEOUT cycles later than the same
   // batch closed at once (IDLE_TIMEOUT = 0), within this many cycles.
   localparam int IDLE_TOLERANCE = 40;
@@ -905,9 +909,13 @@ module gbdt_cluster_tb;
     rst_n = 1'b1;
   endtask
 
-  // rst_n moves away from a rising edge of clk
+  // rst_n moves away from a rising edge of clk. An edge due later in the
+  // same time step would sample the new rst_n against old outputs, so rst_n
+  // then waits until just after it.
   task automatic set_core_reset(input logic value);
     clear_of_clk_edge();
+    if (clk_rise_ns + clk_period_ns - $realtime < 0.003)
+      #0.005;
     rst_n = value;
   endtask
 
@@ -1883,6 +1891,163 @@ module gbdt_cluster_tb;
     wait_status_ready();
   endtask
 
+  // STATUS from a core reset until the reload. A read served before
+  // s_axis_tready rose again after fall_ns must show the core in reset, and
+  // once it reads 0 it stays 0.
+  task automatic status_through_reload(input real fall_ns);
+    logic [31:0] value = 32'h1;
+    bit          slverr;
+    bit          reloaded;
+    for (int poll = 0; poll < 20 && value[0]; poll++) begin
+      apb_read(REG_STATUS, value, slverr);
+      reloaded = ready_rise_ns > fall_ns && ready_rise_ns < apb_done_ns;
+      if (slverr)
+        fail("read of STATUS: apb_pslverr 1, expected 0");
+      if (value === (32'(LANES) << 4)) begin
+        if (!reloaded)
+          fail("STATUS reads 0 before s_axis_tready rose after the core reset");
+      end else if (value !== ((32'(LANES) << 4) | 32'd1)) begin
+        fail($sformatf("STATUS reads 0x%08h", value));
+        value = '0;
+      end
+    end
+    if (value[0])
+      fail("STATUS still shows the core in reset 20 reads after the core reset");
+    expect_read(REG_STATUS, 32'(LANES) << 4, 1'b0);
+  endtask
+
+  // outcomes of core accesses cut by a core reset
+  logic [31:0] committed_timeout    = '0;
+  int          cut_normal [2]       = '{0, 0};
+  int          cut_error [2]        = '{0, 0};
+  int          cut_normal_early [2] = '{0, 0};
+  real         cut_normal_lead [2]  = '{0.0, 0.0};
+  real         cut_error_lead [2]   = '{1.0e9, 1.0e9};
+
+  // A DOCS_IN read or an IDLE_TIMEOUT write, with rst_n asserted the given
+  // number of pclk periods after its setup edge. It completes either as it
+  // would without the reset or with apb_pslverr, and the core then comes
+  // back with the committed IDLE_TIMEOUT.
+  task automatic core_access_cut(input bit write, input real offset_periods, input int hold_cycles);
+    logic [11:0] address  = write ? REG_IDLE_TIMEOUT : REG_DOCS_IN;
+    logic [31:0] written  = committed_timeout == 32'd60 ? 32'd220 : 32'd60;
+    logic [31:0] expected = 32'(docs_in_count);
+    logic [31:0] rdata;
+    bit          slverr;
+    bit          completed;
+    real         setup_ns;
+    real         fall_ns;
+    real         lead;
+    string       access = "DOCS_IN read";
+    if (write)
+      access = "IDLE_TIMEOUT write";
+    case_label = $sformatf("%s with rst_n asserted %0.2f pclk periods after its setup edge", access, offset_periods);
+
+    @(negedge pclk);
+    setup_ns = $realtime + pclk_period_ns / 2.0;
+    fork
+      apb_access(write, address, written, 4'b1111, rdata, slverr, completed);
+      begin
+        #(setup_ns + offset_periods * pclk_period_ns - $realtime);
+        set_core_reset(1'b0);
+        fall_ns = $realtime;
+        repeat (hold_cycles)
+          @(posedge clk);
+        #(clk_period_ns * (0.1 + 0.8 * real'($urandom_range(1000)) / 1000.0));
+        set_core_reset(1'b1);
+        release_ns = $realtime;
+      end
+    join
+
+    // one outcome or the other, never a mix
+    lead = (apb_done_ns - fall_ns) / pclk_period_ns;
+    if (!completed) begin
+      fail("access did not complete");
+    end else if (slverr) begin
+      cut_error[write]++;
+      if (lead < cut_error_lead[write])
+        cut_error_lead[write] = lead;
+      check_equal("apb_prdata with apb_pslverr", rdata, 32'd0);
+      if (lead <= 0.0)
+        fail("apb_pslverr for an access that completed before rst_n fell");
+    end else begin
+      cut_normal[write]++;
+      if (lead > 0.0)
+        cut_normal_early[write]++;
+      if (lead > cut_normal_lead[write])
+        cut_normal_lead[write] = lead;
+      if (apb_done_ns - fall_ns > CORE_RESET_SEEN_PERIODS * pclk_period_ns + 0.010)
+        fail($sformatf("access completed normally %0.2f pclk periods after rst_n fell", lead));
+      if (write)
+        committed_timeout = written;
+      else
+        check_equal("DOCS_IN read without apb_pslverr", rdata, expected);
+    end
+
+    // the core comes back with the committed value
+    status_through_reload(fall_ns);
+    expect_read(REG_IDLE_TIMEOUT, committed_timeout, 1'b0);
+    if (write)
+      timed_partial_batch(1, 0, int'(committed_timeout), case_label);
+    case_label = "";
+  endtask
+
+  // rst_n asserted the given number of pclk periods after presetn rises, so
+  // that it meets the reload of the reset IDLE_TIMEOUT at different points.
+  // With accesses, rst_n stays low until a DOCS_IN read and an IDLE_TIMEOUT
+  // write have ended with apb_pslverr, so a reload left waiting on the core
+  // shows as a hung access.
+  task automatic reload_cut(input real delay_periods, input int hold_cycles, input bit accesses);
+    real fall_ns;
+    case_label = $sformatf("rst_n asserted %0.2f pclk periods after presetn rose", delay_periods);
+    if (accesses)
+      case_label = {case_label, ", accesses during the core reset"};
+    set_idle_timeout(250);
+    apb_reset_pulse($urandom_range(3, 1));
+    #(delay_periods * pclk_period_ns);
+    set_core_reset(1'b0);
+    fall_ns = $realtime;
+    if (accesses) begin
+      expect_read(REG_DOCS_IN, 0, 1'b1);
+      expect_write(REG_IDLE_TIMEOUT, 32'd250, 4'b1111, 1'b1);
+    end
+    repeat (hold_cycles)
+      @(posedge clk);
+    #(clk_period_ns * (0.1 + 0.8 * real'($urandom_range(1000)) / 1000.0));
+    set_core_reset(1'b1);
+    release_ns = $realtime;
+
+    status_through_reload(fall_ns);
+    expect_read(REG_IDLE_TIMEOUT, IDLE_TIMEOUT_RESET, 1'b0);
+    timed_partial_batch(1, 0, int'(IDLE_TIMEOUT_RESET), case_label);
+    case_label = "";
+  endtask
+
+  // rst_n at every pclk cycle from the setup edge of a core access to past
+  // its completion, three phases in each. Each write leaves one document in
+  // DOCS_IN for the read that follows it.
+  task automatic core_access_sweep();
+    committed_timeout = 32'd60;
+    set_idle_timeout(60);
+    for (int step = 0; step < 37; step++)
+      for (int write = 1; write >= 0; write--)
+        core_access_cut(write != 0, -0.4 + real'(step) / 3.0 + real'($urandom_range(100)) / 1000.0,
+                        1 + (2 * step + write + 2) * 5 % 12);
+    for (int write = 0; write < 2; write++) begin
+      string accesses = "DOCS_IN reads";
+      if (write != 0)
+        accesses = "IDLE_TIMEOUT writes";
+      $display("registers: %s cut by rst_n, %0d normal (%0d with rst_n asserted up to %0.2f pclk periods before completion), %0d with apb_pslverr (rst_n at least %0.2f periods before)",
+               accesses, cut_normal[write], cut_normal_early[write], cut_normal_lead[write], cut_error[write],
+               cut_error_lead[write]);
+      if (cut_error[write] == 0)
+        fail($sformatf("%s: no access of the sweep ended with apb_pslverr", accesses));
+    end
+
+    for (int step = 0; step < 24; step++)
+      reload_cut(0.3 + 0.4 * real'(step) + real'($urandom_range(100)) / 1000.0, 1 + (step * 7) % 12, step % 2 != 0);
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     logic [31:0] busy [4];
@@ -2042,7 +2207,7 @@ module gbdt_cluster_tb;
     release_ns = $realtime;
     wait (s_axis_tready);
 
-    // a core reset asserted while the core serves an access, one pclk cycle into its access phase
+    // a core reset asserted one pclk cycle into the access phase
     for (int write = 0; write < 2; write++) begin
       @(posedge pclk);
       #(pclk_period_ns * 0.5);
@@ -2063,6 +2228,10 @@ module gbdt_cluster_tb;
       release_ns = $realtime;
       wait (s_axis_tready);
     end
+
+    // core resets across a whole core access and across the reload after an APB reset
+    core_access_sweep();
+    set_idle_timeout(200);
 
     // STATUS[0] through core resets shorter than a pclk period
     for (int i = 0; i < 15; i++)
@@ -2187,7 +2356,7 @@ module gbdt_cluster_tb;
       "backpressure", "core_reset":
         limit_ns = 60000.0;
       "registers":
-        limit_ns = 150000.0;
+        limit_ns = 250000.0;
       "apb_reset":
         limit_ns = 50000.0;
       default:

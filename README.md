@@ -19,26 +19,89 @@ west end, the ID FIFO register file at the east end, the monitor keep-out
 
 ## Status
 
-The RTL at this commit mends four faults of the top level's reset and
-idle handling: a table beat taken before a core reset was lost, the
-`pclk` side took decisions from reset levels that change at any moment,
-an APB reset caused slave errors and a short core reset a wrong STATUS,
-and the cluster's own input stall counted towards IDLE_TIMEOUT. The bench
-tests each case, and the own check `own-reset-window` times the APB side
-on a gate netlist with delays. This RTL has not yet been laid out: the
-layout, sign-off and figures below are release 1.1's, built from the RTL
-of commit 2bff161.
+Release 1.2 is the current state of this block. It lays out the RTL
+repairs of commit 2229c77 to the top level's reset and idle handling, on
+release 1.1's partition and flow (record "Release 1.2 build"):
 
-Release 1.1 is the last laid-out state of this block. Its base revision is
-**signed off** at both levels at 1.067 GHz: `gbdt_partition` and
-`gbdt_cluster` give SIGNOFF PASS. Its ECO revision at
-1.100 GHz is built and meets timing, and is **not signed off**. Its
-rounds find nothing to repair, so both ECO databases equal their bases.
-The partition's frozen check cannot judge such a round (a 'tool:' row in
-signoff/pending), and the top ECO configuration's sign-off, its
-`--release` run on the base top and `make views-check` on this build had
-not finished when this was written. Release 1.0 stays buildable from commit 2aa583d, and its
-figures follow in section "Release 1.0".
+- A table beat taken before a core reset was lost. The input registers now
+  keep held table beats across a core reset and execute them after it, and
+  the core reset reaches the core three `clk` cycles after the stream ports
+  stop, so a beat already issued reaches its table first.
+- The `pclk` side took decisions from reset levels that change at any
+  moment. apb_regs and the cdc now take both resets from two plain flops
+  behind each synchronizer, and the cdc takes a core access two `pclk`
+  cycles after apb_regs raises it, so that an APB reset clears a request
+  torn by the master's own reset first.
+- An APB reset caused slave errors, and a short core reset a stale STATUS.
+  The `pclk` copy of configuration-valid is now cleared by the core reset.
+- The cluster's own input stall counted towards IDLE_TIMEOUT and split
+  batches at timeouts of 0 to 2. Only cycles with `s_axis_tready` high and
+  no beat offered count now.
+
+The bench tests each case (each test fails on the RTL of 2bff161), and
+the own check `own-reset-window` sweeps both resets across every `pclk`
+edge of an access on a gate netlist of the APB side with a delay drawn for
+every gate (141 mixed completions or torn writes on 2bff161, none since).
+
+The base revision's partition is **signed off** at 1.067 GHz:
+`make signoff` at commit 3c77c08, in a fresh checkout with an empty HOME
+and a copy of the partition build folder of a clean `make partition-final
+partition-views` at 9802b5c (whose partition inputs are the same), gives
+SIGNOFF PASS for `gbdt_partition` with setup +43.9 ps at SS, hold +12.8 ps
+at FF and 38.4 mW. Its ECO round at 0.909 ns finds nothing to repair
+(setup +15.9 ps, hold +12.8 ps at sign-off), and `gbdt_partition_eco`
+stays SIGNOFF OPEN on the frozen 'tool:' row only, as in releases 1.0 and
+1.1. The release 1.2 top `gbdt_cluster` is built and
+**not signed off**. The same `make signoff` built it from synthesis with 0
+routing violations, and its repair stage left one slew miss. `signoff run
+--record` on that build, at commit 92c034e, fails two checks on five pins
+and had passed 23 when this was written:
+
+- electrical: one input over the slew limit at SS, `place6011/A` at
+  206.3 ps against 200 ps. A BUFx3 repeater (`place6012`) drives it over a
+  126 um wire.
+- clocks: four register clock pins over the 60 ps clock slew limit at TT
+  (worst 64.9 ps at `u_score_merge.arrived_score[3][3]`), in func and
+  shift mode.
+
+Setup and hold pass at both corners (slack check), and equivalence, the
+crossings check with the new synchronizer structure, gate-level
+simulation, bench, coverage, mutants, routing, LVS, power and the drop
+pass. Its DRC, levels, goals and record checks had not ended when this
+was written. The two misses need a scripted
+ECO on the routed database (upsizing the repeater and the leaf buffer of
+those clock pins) and the top's sign-off again, which were not done. The
+ECO revision's top round, its sign-off, the own checks, `make
+views-check` and the hand-off SDCs were not run on this build: `make
+signoff` was stopped after its second step, so that the top's sign-off ran
+alone.
+
+Release 1.1 stays buildable from commit 9802b5c and release 1.0 from
+commit 2aa583d. Until the release 1.2 top is signed off, the block's last signed-off top
+is release 1.1's (below), built from the RTL of commit 2bff161, which has
+the four faults above. The open items of release 1.1 still stand, and
+release 1.2 adds the following:
+
+- A core reset of about one `clk` cycle that falls within about 1.3 ns
+  after the `pclk` edge two before the cdc's decision ends before the
+  `pclk` side has seen it. The core then answers the still-raised request
+  a second time and rewrites its acknowledge data while the `pclk` side
+  samples the first answer, so with real delays a read can return a mix of
+  the two (port interface, section 7.3). Zero-delay simulation shows a
+  clean error there, and the reset window check does not reach the window.
+  The core side should answer only a request that it has seen low since
+  its reset. This needs another top layout and is not done.
+- The comment on the stream ports in core_reset.sv ("no beat the source
+  saw refused enters the core") no longer holds for table beats: a table
+  beat offered in the cycle in which `rst_n` falls is taken and executed
+  (port interface, section 6.1). It is left for the next RTL change, so
+  that the laid-out RTL stays as built.
+- Every core access takes two more wait states (8 undisturbed, at most 17
+  with `presetn` high), the cost of letting an APB reset clear a torn
+  request.
+- The cdc's error acknowledge from the core (a request that reaches the
+  core before its reload) is not reached by the bench, because the `pclk`
+  side's abort always comes first.
 
 ### Release 1.1
 
@@ -244,7 +307,8 @@ synthesis, floorplan and global placement, failing on an unconstrained
 endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply; `signoff run --early` on the placed partition and on the top's
 synthesized netlist; and the floorplan check with its fault self-test on
-the placed top. It takes about 20 minutes on 15 cores.
+the placed top. It took 46 minutes at commit 3c77c08, beside a top
+build, and about 18 minutes alone at commit f96fd35.
 
 ## Layout of the repository
 

@@ -52,7 +52,7 @@ top, tree trial                 global route  2bff161  n/r     n/r         n/r  
 partition, release 1.1          signed off    2bff161  n/r     +44.3 ps    0    +13.5 ps FF  0         0            release_1_1
 partition, release 1.2          signed off    3c77c08  n/r     +43.9 ps    0    +12.8 ps FF  0         0            release_1_2
 partition, ECO, release 1.2     open          3c77c08  n/r     +15.9 ps    0    +12.8 ps FF  0         0            release_1_2
-top, release 1.2                failed        3c77c08  n/r     +42.1 ps    0    +6.1 ps FF   0         n/r          release_1_2
+top, release 1.2                failed        3c77c08  n/r     +43.7 ps    0    +6.2 ps FF   0         0            release_1_2
 ==============================  ============  =======  ======  ==========  ===  ===========  ========  ===========  =========================
 
 The first clean rebuilds ran from a fresh checkout of commit 8f889a7, and
@@ -72,8 +72,8 @@ checkout with an empty build/ and HOME, which built both revisions of
 both levels and signed them off; every sign-off figure repeats the
 runs before it. The release 1.1 partition is the partition step of a
 ``make signoff`` of commit 50f6d19 in a fresh checkout. The release 1.2
-runs are the ``make signoff`` of commit 3c77c08; the top's figures there
-are the repair stage's, since its sign-off failed on five slew pins. The tree
+runs are the ``make signoff`` of commit 3c77c08, and the top's sign-off
+there failed on five slew pins. The tree
 trials ran in scratch folders from release 1.0's placement. The setup of
 the tree trials is the
 flow's own at global routing. Cell counts are standard cells without taps

@@ -116,10 +116,18 @@ in a checkout of commit 92c034e, whose top inputs are those of 3c77c08:
    PASS  mutants      2 of 2 items passed, 783 s
    PASS  rtl          6 of 6 items passed, 1001 s
 
+   PASS  drc          3 of 3 items passed, 1746 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=3794.9 wire_length_um=2.4828e+05 power_mw=177.32
+            period_ns=0.937 setup_slack_ns=0.043694 hold_slack_ns=0.006181 ...
+   SIGNOFF FAIL gbdt_cluster (not signed off): 26 passed; failed: clocks, electrical;
+     not applicable: lock, frozen, antenna, rebuilt, faults, record
+
 Placement, grid, size, structure, parasitics, corners, macros, design,
-bench, coverage, exceptions, constrained, sdc and power passed as well.
-DRC, levels, goals and the record had not ended when this record was
-written.
+bench, coverage, exceptions, constrained, sdc, power and goals passed as
+well. The figures written to runs/signoff.csv in that checkout were not
+committed, since the run failed.
 
 The electrical miss is the input of a repeater, ``place6011``, that a
 BUFx3 (``place6012``) drives over a 126 um vertical wire. The clock slew

@@ -54,8 +54,8 @@ stays SIGNOFF OPEN on the frozen 'tool:' row only, as in releases 1.0 and
 1.1. The release 1.2 top `gbdt_cluster` is built and
 **not signed off**. The same `make signoff` built it from synthesis with 0
 routing violations, and its repair stage left one slew miss. `signoff run
---record` on that build, at commit 92c034e, fails two checks on five pins
-and had passed 23 when this was written:
+--record` on that build, at commit 92c034e, gives SIGNOFF FAIL on two checks
+and five pins, with 26 checks passing:
 
 - electrical: one input over the slew limit at SS, `place6011/A` at
   206.3 ps against 200 ps. A BUFx3 repeater (`place6012`) drives it over a
@@ -64,11 +64,11 @@ and had passed 23 when this was written:
   (worst 64.9 ps at `u_score_merge.arrived_score[3][3]`), in func and
   shift mode.
 
-Setup and hold pass at both corners (slack check), and equivalence, the
-crossings check with the new synchronizer structure, gate-level
-simulation, bench, coverage, mutants, routing, LVS, power and the drop
-pass. Its DRC, levels, goals and record checks had not ended when this
-was written. The two misses need a scripted
+Setup is +43.7 ps at SS and hold +6.2 ps at FF, with 177.3 mW. DRC, LVS,
+routing, equivalence, the crossings check with the new synchronizer
+structure, gate-level simulation, bench, coverage, mutants, power, the
+drop and the levels check pass. The figures that `--record` wrote were
+not committed, since the run failed. The two misses need a scripted
 ECO on the routed database (upsizing the repeater and the leaf buffer of
 those clock pins) and the top's sign-off again, which were not done. The
 ECO revision's top round, its sign-off, the own checks, `make

@@ -114,8 +114,8 @@ reason  = "the core's acknowledge and its configuration-valid level, each throug
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["u_cdc.handshake_request"]
-gated_by = ["u_core_reset.core_rst_n"]
-reason   = "the APB side's request through sync_2ff on clk, cleared by the stretched core reset so that no request from before a core reset is seen after it"
+gated_by = ["u_core_reset.table_clear"]
+reason   = "the APB side's request through sync_2ff on clk, cleared only at power-up, while both resets are asserted, so that the core side sees every fall of the request through a core reset and answers each request once. Its output feeds the core side's acknowledge, which a core reset leaves as it is, and the answer, taken only out of core reset"
 
 [[crossing]]
 scheme  = "qualified"

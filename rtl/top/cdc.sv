@@ -21,6 +21,7 @@ module cdc (
   // core side
   input  logic             clk,
   input  logic             core_rst_n,
+  input  logic             table_clear,
   input  logic [8:0][31:0] counter,
   output logic             config_valid,
   output logic [15:0]      idle_timeout
@@ -63,6 +64,7 @@ module cdc (
 
   // core side
   logic             request_seen;
+  logic             answer;
   logic [31:0]      selected_counter;
 
   // ==========================================================================
@@ -202,24 +204,40 @@ module cdc (
   // Core side
   // ==========================================================================
 
+  // The request's copy on clk is cleared only at power-up, when both resets
+  // are asserted, so the core side sees every fall of the request, in reset
+  // or not.
   sync_2ff u_request_sync (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (!table_clear),
     .d     (handshake_request),
     .q     (request_seen)
   );
 
   assign selected_counter = counter[operation_index];
 
-  // A write or read is refused until the reload, so a request left over from
-  // before a core reset can never change the copy or return a new counter.
+  // The core answers a request once, when it is out of reset, and holds its
+  // acknowledge until it sees the request fall. A core reset leaves the
+  // acknowledge as it is, so a request answered before the reset is not
+  // answered again while the pclk side may still be taking its answer.
+  assign answer = core_rst_n && request_seen && !handshake_acknowledge;
+
+  always_ff @(posedge clk) begin
+    if (table_clear || !request_seen) begin
+      handshake_acknowledge <= 1'b0;
+    end else if (answer) begin
+      handshake_acknowledge <= 1'b1;
+    end
+  end
+
+  // A write or read is refused until the reload, so a request that reaches
+  // the core before its reload can never change the copy or return a new
+  // counter.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      handshake_acknowledge <= 1'b0;
-      config_valid          <= 1'b0;
-      idle_timeout          <= IDLE_TIMEOUT_RESET;
-    end else if (request_seen && !handshake_acknowledge) begin
-      handshake_acknowledge <= 1'b1;
+      config_valid <= 1'b0;
+      idle_timeout <= IDLE_TIMEOUT_RESET;
+    end else if (answer) begin
       case (operation)
         OP_LOAD: begin
           idle_timeout <= operation_data;
@@ -233,13 +251,11 @@ module cdc (
         default: begin
         end
       endcase
-    end else if (!request_seen) begin
-      handshake_acknowledge <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_seen && !handshake_acknowledge) begin
+    if (answer) begin
       acknowledge_error <= operation != OP_LOAD && !config_valid;
       acknowledge_data  <= selected_counter;
     end

@@ -452,6 +452,7 @@ module gbdt_cluster
     .core_status   (core_status),
     .clk           (clk),
     .core_rst_n    (core_rst_n),
+    .table_clear   (table_clear),
     .counter       (counter),
     .config_valid  (config_valid),
     .idle_timeout  (idle_timeout)

@@ -82,20 +82,23 @@ is release 1.1's (below), built from the RTL of commit 2bff161, which has
 the four faults above. The open items of release 1.1 still stand, and
 release 1.2 adds the following:
 
-- A core reset of about one `clk` cycle that falls within about 1.3 ns
-  after the `pclk` edge two before the cdc's decision ends before the
-  `pclk` side has seen it. The core then answers the still-raised request
-  a second time and rewrites its acknowledge data while the `pclk` side
-  samples the first answer, so with real delays a read can return a mix of
-  the two (port interface, section 7.3). Zero-delay simulation shows a
-  clean error there, and the reset window check does not reach the window.
-  The core side should answer only a request that it has seen low since
-  its reset. This needs another top layout and is not done.
+- In the laid-out RTL (commit 3c77c08), a core reset of about one `clk`
+  cycle that falls within about 1.3 ns after the `pclk` edge two before
+  the cdc's decision ends before the `pclk` side has seen it. The core
+  then answers the still-raised request a second time and rewrites its
+  acknowledge data while the `pclk` side samples the first answer, so with
+  real delays a read can return a mix of the two (port interface, section
+  7.3). The RTL from commit 8c1d2e0 on mends it: the core side answers each
+  request once and holds its acknowledge through a core reset until it
+  sees the request fall, and its copy of the request is cleared only at
+  power-up. That RTL is not laid out yet, and no check reaches the window
+  yet: zero-delay simulation shows a clean error there, and the reset
+  window check does not sweep a short core reset over it.
 - The comment on the stream ports in core_reset.sv ("no beat the source
-  saw refused enters the core") no longer holds for table beats: a table
-  beat offered in the cycle in which `rst_n` falls is taken and executed
-  (port interface, section 6.1). It is left for the next RTL change, so
-  that the laid-out RTL stays as built.
+  saw refused enters the core") was wrong for table beats in the laid-out
+  RTL: a table beat offered in the cycle in which `rst_n` falls is taken
+  and executed (port interface, section 6.1). The RTL from commit 8c1d2e0
+  on states this.
 - Every core access takes two more wait states (8 undisturbed, at most 17
   with `presetn` high), the cost of letting an APB reset clear a torn
   request.

@@ -88,7 +88,7 @@ release 1.2 adds the following:
   then answers the still-raised request a second time and rewrites its
   acknowledge data while the `pclk` side samples the first answer, so with
   real delays a read can return a mix of the two (port interface, section
-  7.3). The RTL from commit 8c1d2e0 on mends it: the core side answers each
+  7.3). The RTL from commit c1cbe6e on mends it: the core side answers each
   request once and holds its acknowledge through a core reset until it
   sees the request fall, and its copy of the request is cleared only at
   power-up. That RTL is not laid out yet, and no check reaches the window
@@ -97,7 +97,7 @@ release 1.2 adds the following:
 - The comment on the stream ports in core_reset.sv ("no beat the source
   saw refused enters the core") was wrong for table beats in the laid-out
   RTL: a table beat offered in the cycle in which `rst_n` falls is taken
-  and executed (port interface, section 6.1). The RTL from commit 8c1d2e0
+  and executed (port interface, section 6.1). The RTL from commit c1cbe6e
   on states this.
 - Every core access takes two more wait states (8 undisturbed, at most 17
   with `presetn` high), the cost of letting an APB reset clear a torn

@@ -308,13 +308,7 @@ read returns 0. The same holds when a core reset is asserted at least four
 asserted closer to completion may let the access complete normally, and the
 value stays consistent because every core reset reloads the committed
 configuration. An access crossed by a core reset completes either normally
-or with ``apb_pslverr`` = 1, never with a mix of the two, with one
-exception. A core reset of about one ``clk`` cycle, asserted within about
-1.3 ns after the ``pclk`` edge two before the decision, can end before the
-APB side has seen it. The core then answers the access a second time, with
-an error, while the APB side takes the first answer, so a read can return
-some bits of either answer. A write stays consistent, because the reload
-after the reset gives the core the committed value.
+or with ``apb_pslverr`` = 1 and reads 0, never with a mix of the two.
 
 A core access started after ``rst_n`` rises and before STATUS[0] falls
 either completes with ``apb_pslverr`` = 1 or waits for the reload and

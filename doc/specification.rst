@@ -454,6 +454,14 @@ on both sides of an edge. The cdc takes an access's decision two
 when it is asserted at least four ``pclk`` cycles before the access would
 otherwise complete.
 
+The core side answers each request once and holds its acknowledge until
+it sees the request fall. Its copy of the request is cleared only at
+power-up, and a core reset clears neither that copy nor the acknowledge.
+A request that the core answered just before a short core reset is
+therefore not answered again after it, while the ``pclk`` side may still
+be taking the first answer. A request raised during a core reset is
+answered once the reset ends.
+
 The ``pclk`` copy of the core's configuration-valid flag passes two
 ``pclk`` flops and is cleared by the delayed core reset, not by the APB
 reset, which leaves the core configured. ``STATUS[0]`` falls when this copy

@@ -148,13 +148,65 @@ generic gates and plain flops, gives every gate its own delay of 8 to
 40 ps and every flop 25 to 55 ps, drawn per instance, and simulates the
 netlist in Icarus. Each trial reads BUSY0 and then reads DOCS_IN or writes
 IDLE_TIMEOUT, and asserts ``rst_n`` or ``presetn`` at an offset from one
-of the ``pclk`` edges of that access (5 ps steps for the core reset, 2 ps
-for the APB reset). In one APB reset sweep the master holds its outputs
-until its next edge, in the other its own reset drops them at once. Every
-completed access must be normal or end with ``apb_pslverr`` = 1 and
-``apb_prdata`` = 0, the read-back IDLE_TIMEOUT must be the one committed,
-and the core's copy, sampled on ``clk``, may hold only the reset value,
-the committed value or the value written. Two delay draws run by default.
+of the ``pclk`` edges of that access (5 ps steps from 700 ps before each
+edge for the core reset, 2 ps steps from 500 ps before it for the APB
+reset, both up to 100 ps after it). In one APB reset sweep the master
+holds its outputs until its next edge, in the other its own reset drops
+them at once. The APB reset sweeps write the complement of the reset
+value, which the cdc holds at that point, so a word that it loads in part
+differs from both. Every completed access must be normal or end with
+``apb_pslverr`` = 1 and ``apb_prdata`` = 0, the read-back IDLE_TIMEOUT
+must be the one committed, and the core's copy, sampled on ``clk``, may
+hold only the reset value, the committed value or the value written. A
+trial after which the core does not come up again ends its sweep.
+
+The order in which a reset reaches the flops through logic follows the
+depth at which synthesis happens to place it in each cone, and the real
+netlist need not share it. Every flop therefore also takes its D input
+through a wire of its own, 0 to 250 ps long. Draws come in pairs (1 and
+2 by default, then 3 and 4 and so on), and the second draw of a pair
+takes each wire as 250 ps less the first draw's, so any two flops whose
+wires differ by more than their cones meet an edge in both orders. The
+check refuses a draw without its pair. For each draw it also works out
+the latest arrival of ``rst_n`` and ``presetn`` at the D input of a
+``pclk`` flop, through the reset synchronizers, gates and wire, and fails
+if a sweep starts later than that before its edges. On the unchanged RTL
+this arrival is 308 and 353 ps for ``rst_n`` and 177 and 164 ps for
+``presetn`` in draws 1 and 2.
+
+The wires were added when ``reset_window_apb`` passed in six of six draws
+on the RTL of commit c1cbe6e. In that netlist the APB reset sat one
+gate before the D input of ``handshake_request`` and three gates before
+every bit of ``operation_data``, so the request never rose with the word
+half loaded. The table below lists the faults found with the wires.
+
+=========================  ============  ==================================
+RTL with the fault         Draws         Faults in the held APB reset sweep
+=========================  ============  ==================================
+commit c1cbe6e             1 and 2       0 and 79
+commit c1cbe6e             3 and 4       0 and 61
+commit c1cbe6e             5 and 6       46 and 20
+commit 42a3a01             1 and 2       4 and 96
+=========================  ============  ==================================
+
+A further sweep covers a core reset too short for the ``pclk`` side to
+see before it takes the core's answer. For a DOCS_IN read, ``rst_n`` is
+held low for one ``clk`` period, falling 1,100 to 1,900 ps after the sixth
+``pclk`` edge of the access in 2 ps steps. Before each trial the core
+clock is moved so that one of its edges comes half a period after the
+fall of ``rst_n``, so every core edge of the trial moves with the offset.
+The ``pclk`` side takes the core's answer at the eighth edge, and the core
+leaves its reset shortly before, with the request still raised. The
+netlist brings out ``core_rst_n``, and the testbench places the third
+``clk`` edge after it rises, where a core that answers again would do so,
+against the eighth edge. The sweep must move that edge from 550 ps before
+the eighth edge to 100 ps after it, with no gap over 5 ps. On the RTL of
+commit 42a3a01, whose core cleared its copy of the request and its
+acknowledge on the core reset, reads completed with ``apb_pslverr`` = 1
+and some or all of the counter in ``apb_prdata`` when that second answer
+came 143 to 475 ps before the eighth edge (103 to 145 faults in each of
+six delay draws). Without the wires this window was 120 to 245 ps. The
+whole check takes about 70 s with four threads.
 
 
 ``sta`` reads the partition netlist and the top netlist, links
@@ -223,6 +275,8 @@ reset_window_core    cdc decides on the core reset's             access complete
                      synchronizer output
 reset_window_apb     apb_regs and cdc reset by the APB           torn write with the master
                      synchronizer output                         holding its outputs
+reset_window_answer  cdc's core-side copy of the request and     short core reset: read
+                     its acknowledge cleared by the core reset   completed with a mix
 flat_missing         top netlist absent                          missing input
 flat_slow_cells      late cell delays tripled                    setup WNS negative
 flat_unclocked       ``u_partition2`` clock pin unconnected      unclocked registers

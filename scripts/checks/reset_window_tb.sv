@@ -7,6 +7,7 @@
 module reset_window_tb;
 
   localparam real         CLK_HALF      = 0.4685;
+  localparam real         CLK_PERIOD    = 2 * CLK_HALF;
   localparam real         PCLK_PERIOD   = 10.0;
   localparam real         DRIVE_DELAY   = 1.0;
   localparam real         RESET_HOLD    = 25.3;
@@ -15,6 +16,8 @@ module reset_window_tb;
   localparam int          SETTLE_CYCLES = 60;
   localparam int          GAP_CYCLES    = 4;
   localparam int          REPORT_LIMIT  = 40;
+  localparam int          ANSWER_EDGES  = 3;
+  localparam int          TAKE_EDGES    = 2;
   localparam logic [15:0] TIMEOUT_RESET = 16'h0040;
 
   localparam logic [11:0] ADDRESS_IDLE_TIMEOUT = 12'h004;
@@ -42,6 +45,7 @@ module reset_window_tb;
   logic [8:0][31:0] counter;
   wire              config_valid;
   wire  [15:0]      idle_timeout;
+  wire              core_rst_n;
 
   gbdt_cluster dut (
     .clk           (clk),
@@ -69,11 +73,38 @@ module reset_window_tb;
     .scan_in       (36'd0),
     .counter       (counter),
     .config_valid  (config_valid),
-    .idle_timeout  (idle_timeout)
+    .idle_timeout  (idle_timeout),
+    .core_rst_n    (core_rst_n)
   );
 
-  always #(CLK_HALF)        clk  = ~clk;
+  // The short reset sweep sets clk_resume before each trial to move the
+  // clock's edges against pclk. The clock then stays low for up to two
+  // periods, while the core is idle.
+  realtime clk_resume = 0.0;
+
+  always begin
+    #(CLK_HALF) clk = 1'b1;
+    #(CLK_HALF) clk = 1'b0;
+    if (clk_resume > $realtime) begin
+      #(clk_resume - $realtime);
+    end
+  end
+
   always #(PCLK_PERIOD / 2) pclk = ~pclk;
+
+  // clock and core reset edges
+  realtime clk_rise     = 0.0;
+  realtime clk_period   = CLK_PERIOD;
+  realtime core_release = 0.0;
+
+  always @(posedge clk) begin
+    clk_period = $realtime - clk_rise;
+    clk_rise   = $realtime;
+  end
+
+  always @(posedge core_rst_n) begin
+    core_release = clk_rise;
+  end
 
   // Every counter holds its own constant, so a read that returns another
   // register's value is seen.
@@ -90,11 +121,12 @@ module reset_window_tb;
   string master_name;
   int    first_edge;
   int    last_edge;
-  int    before_ps;
-  int    after_ps;
+  int    from_ps;
+  int    to_ps;
   int    step_ps;
   int    seed;
   bit    core_case;
+  bit    short_case;
   bit    write_case;
   bit    master_at_once;
 
@@ -108,6 +140,13 @@ module reset_window_tb;
   int refused     = 0;
   int abandoned   = 0;
   int faults      = 0;
+
+  // second answer against the pclk edge that takes the first, ps
+  int placed          = 0;
+  int answer_lowest   = 0;
+  int answer_highest  = 0;
+  int answer_previous = 0;
+  int answer_gap      = 0;
 
   task automatic fault(input string text);
     if (faults < REPORT_LIMIT) begin
@@ -140,6 +179,8 @@ module reset_window_tb;
   // ==========================================================================
   // APB master
   // ==========================================================================
+
+  realtime completed_at = 0.0;
 
   // One transfer, starting at the pclk edge the task is called on. The
   // master is reset by presetn, so an assertion abandons the transfer. A
@@ -174,15 +215,23 @@ module reset_window_tb;
         break;
       end
       if (apb_pready === 1'b1) begin
-        outcome = COMPLETED;
-        error   = apb_pslverr;
-        value   = apb_prdata;
+        outcome      = COMPLETED;
+        error        = apb_pslverr;
+        value        = apb_prdata;
+        completed_at = $realtime;
         break;
       end
     end
     #(DRIVE_DELAY);
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
+  endtask
+
+  // The next clk edges are moved so that one rises at the given time.
+  task automatic align_clock(input realtime rise);
+    int cycles;
+    cycles     = int'($floor((rise - $realtime - clk_period * 1.5) / clk_period));
+    clk_resume = rise - clk_period / 2 - cycles * clk_period;
   endtask
 
   task automatic reset_pulse(input realtime fall);
@@ -200,7 +249,7 @@ module reset_window_tb;
         apb_pstrb   = '0;
       end
     end
-    #(RESET_HOLD);
+    #(short_case ? CLK_PERIOD : RESET_HOLD);
     rst_n   = 1'b1;
     presetn = 1'b1;
   endtask
@@ -219,6 +268,10 @@ module reset_window_tb;
 
   logic [15:0] committed = TIMEOUT_RESET;
 
+  // A core that stays in reset after a trial ends the sweep, since every
+  // later trial would only wait out the same hang.
+  bit          stuck     = 1'b0;
+
   task automatic trial(input int edge_number, input int offset_ps);
     int          outcome;
     logic        error;
@@ -227,6 +280,9 @@ module reset_window_tb;
     logic [15:0] written;
     bit          good;
     realtime     start;
+    realtime     fall;
+    int          answer_ps;
+    int          distance;
     int          polls;
     int          waited;
 
@@ -247,21 +303,53 @@ module reset_window_tb;
     end
     repeat (GAP_CYCLES) @(posedge pclk);
 
-    do begin
-      written = 16'($urandom);
-    end while (written == committed || written == TIMEOUT_RESET);
+    // After an APB reset the cdc holds the reset value, so the APB sweeps
+    // write its complement. A word the cdc loads in part then differs
+    // from both values.
+    if (core_case) begin
+      do begin
+        written = 16'($urandom);
+      end while (written == committed || written == TIMEOUT_RESET);
+    end else begin
+      written = ~TIMEOUT_RESET;
+    end
     allowed[1] = committed;
     allowed[2] = write_case ? written : committed;
 
     start = $realtime;
+    fall  = start + edge_number * PCLK_PERIOD + offset_ps / 1000.0;
+    // The short reset falls half a clk period before a clk edge, so that
+    // every core edge of the trial moves with the offset.
+    if (short_case) begin
+      align_clock(fall + clk_period / 2);
+    end
     fork
-      reset_pulse(start + edge_number * PCLK_PERIOD + offset_ps / 1000.0);
+      reset_pulse(fall);
       if (write_case) begin
         transfer(1'b1, ADDRESS_IDLE_TIMEOUT, written, outcome, error, value);
       end else begin
         transfer(1'b0, ADDRESS_DOCS_IN, 16'd0, outcome, error, value);
       end
     join
+
+    // A core that answered again would do so ANSWER_EDGES clk edges after
+    // core_rst_n rose (two synchronizer flops, then the answer). The cdc
+    // takes an answer TAKE_EDGES pclk edges before apb_pready is seen.
+    if (short_case && outcome == COMPLETED && core_release > fall) begin
+      answer_ps = int'((core_release + ANSWER_EDGES * clk_period
+                        - (completed_at - TAKE_EDGES * PCLK_PERIOD)) * 1000.0);
+      distance = answer_ps > answer_previous ? answer_ps - answer_previous : answer_previous - answer_ps;
+      if (placed == 0) begin
+        answer_lowest  = answer_ps;
+        answer_highest = answer_ps;
+      end else begin
+        answer_lowest  = answer_ps < answer_lowest ? answer_ps : answer_lowest;
+        answer_highest = answer_ps > answer_highest ? answer_ps : answer_highest;
+        answer_gap     = distance > answer_gap ? distance : answer_gap;
+      end
+      answer_previous = answer_ps;
+      placed++;
+    end
 
     // outcome of the transfer
     expected = write_case ? 32'd0 : counter[0];
@@ -302,6 +390,7 @@ module reset_window_tb;
     end while (value[0] !== 1'b0 && polls < READY_POLLS);
     if (value[0] !== 1'b0) begin
       fault($sformatf("%s: STATUS[0] still 1 after %0d reads", trial_name, polls));
+      stuck = 1'b1;
     end
 
     waited = 0;
@@ -337,11 +426,12 @@ module reset_window_tb;
     if (!$value$plusargs("master=%s", master_name)) master_name = "held";
     if (!$value$plusargs("first_edge=%d", first_edge)) first_edge = 2;
     if (!$value$plusargs("last_edge=%d", last_edge)) last_edge = 10;
-    if (!$value$plusargs("before_ps=%d", before_ps)) before_ps = 600;
-    if (!$value$plusargs("after_ps=%d", after_ps)) after_ps = 100;
+    if (!$value$plusargs("from_ps=%d", from_ps)) from_ps = -600;
+    if (!$value$plusargs("to_ps=%d", to_ps)) to_ps = 100;
     if (!$value$plusargs("step_ps=%d", step_ps)) step_ps = 5;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    core_case  = reset_name == "core";
+    short_case = reset_name == "short";
+    core_case  = reset_name == "core" || short_case;
     write_case = access_name == "write";
     master_at_once = master_name == "dropped";
     void'($urandom(seed));
@@ -365,17 +455,25 @@ module reset_window_tb;
     repeat (SETTLE_CYCLES) @(posedge pclk);
     watching = 1'b1;
 
-    // Offsets run across a window before and after each edge, and one falls
-    // mid-cycle, where every cone sees the reset in time.
-    for (int edge_number = first_edge; edge_number <= last_edge; edge_number++) begin
-      trial(edge_number, -int'(PCLK_PERIOD * 500));
-      for (int offset = -before_ps; offset <= after_ps; offset += step_ps) begin
+    // Offsets run across a window around each edge. Except in the short
+    // sweep, one more falls mid-cycle, where every cone sees the reset in
+    // time.
+    for (int edge_number = first_edge; edge_number <= last_edge && !stuck; edge_number++) begin
+      if (!short_case) begin
+        trial(edge_number, -int'(PCLK_PERIOD * 500));
+      end
+      for (int offset = from_ps; offset <= to_ps && !stuck; offset += step_ps) begin
         trial(edge_number, offset);
       end
+    end
+    if (stuck) begin
+      fault($sformatf("sweep ended after %s, the core did not come up again", trial_name));
     end
 
     $display("RESET_WINDOW RESULT trials %0d completions %0d normal %0d refused %0d abandoned %0d faults %0d",
              trials, completions, normal, refused, abandoned, faults);
+    $display("RESET_WINDOW SPAN placed %0d from %0d to %0d ps, gap %0d ps", placed, answer_lowest, answer_highest,
+             answer_gap);
     $finish;
   end
 

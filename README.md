@@ -91,9 +91,11 @@ release 1.2 adds the following:
   7.3). The RTL from commit c1cbe6e on mends it: the core side answers each
   request once and holds its acknowledge through a core reset until it
   sees the request fall, and its copy of the request is cleared only at
-  power-up. That RTL is not laid out yet, and no check reaches the window
-  yet: zero-delay simulation shows a clean error there, and the reset
-  window check does not sweep a short core reset over it.
+  power-up. That RTL is not laid out yet. Zero-delay simulation shows a
+  clean error there; the own check `own-reset-window` now sweeps a short
+  core reset across the window on a gate netlist with delays, and fails on
+  the RTL of commit 42a3a01 (reads completed with a mix) and passes on the
+  mended RTL.
 - The comment on the stream ports in core_reset.sv ("no beat the source
   saw refused enters the core") was wrong for table beats in the laid-out
   RTL: a table beat offered in the cycle in which `rst_n` falls is taken

@@ -80,7 +80,7 @@ partition-eco-views: $(PARTITION_ECO_STAMPS)/views.done
 
 # The top's round reads the ECO partition's views, so it follows them.
 $(eval $(call eco_key,gbdt_cluster,gbdt_cluster_eco, \
-  $(ECO_SCRIPTS) constraints/gbdt_cluster.sdc constraints/gbdt_cluster_eco.sdc \
+  $(ECO_SCRIPTS) flow/common/route_retry.tcl flow/common/touchup_routed.tcl constraints/gbdt_cluster.sdc constraints/gbdt_cluster_eco.sdc \
   $(PARTITION_ECO_STAMPS)/eco.key, \
   $(TOP_STAMPS)/final.done,$(TOP_ECO_RESULTS)/6_final.gds,$(ECO_SETTINGS)))
 
@@ -92,7 +92,13 @@ $(TOP_ECO_STAMPS)/eco.done: $(TOP_ECO_STAMPS)/eco.key $(PARTITION_ECO_STAMPS)/vi
 	  RUN_SCRIPT=$(CURDIR)/flow/common/fix_routed.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  PARTITION_VIEWS=$(ECO_PARTITION_VIEWS) \
 	  FIX_SDC=$(CURDIR)/constraints/gbdt_cluster_eco.sdc $(ECO_SETTINGS)
-	cp $(TOP_ECO_RESULTS)/5_4_eco.odb $(TOP_ECO_RESULTS)/5_route.odb
+	$(call orfs,gbdt_cluster,$(CORES_gbdt_cluster_fix),gbdt_cluster_eco) run \
+	  CORNERS='slow typical fast' TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/touchup_routed.tcl RUN_LOG_NAME_STEM=5_5_touchup \
+	  PARTITION_VIEWS=$(ECO_PARTITION_VIEWS) \
+	  TOUCHUP_INPUT_DB=5_4_eco.odb TOUCHUP_OUTPUT_DB=5_5_eco_touchup.odb \
+	  TOUCHUP_SDC=$(CURDIR)/constraints/gbdt_cluster_eco.sdc
+	cp $(TOP_ECO_RESULTS)/5_5_eco_touchup.odb $(TOP_ECO_RESULTS)/5_route.odb
 	cp $(TOP_ECO_RESULTS)/5_4_eco.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	$(call orfs,gbdt_cluster,,gbdt_cluster_eco) do-finish do-gds PARTITION_VIEWS=$(ECO_PARTITION_VIEWS)
 	STAGE_DB=6_final.odb $(call orfs,gbdt_cluster,,gbdt_cluster_eco) run \

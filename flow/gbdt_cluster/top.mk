@@ -4,7 +4,7 @@
 
 .PHONY: top-abstract top-synth top-floorplan top-global-place top-place
 .PHONY: top-report top-image top-check-floorplan check-floorplan-selftest clean-top
-.PHONY: top-cts top-global-route top-route top-fix top-final top-final-report top-final-image top-bumps ci-top
+.PHONY: top-cts top-global-route top-route top-fix top-touchup top-final top-final-report top-final-image top-bumps ci-top
 .PHONY: top-views
 
 TOP         = build/gbdt_cluster
@@ -166,8 +166,7 @@ top-route: $(TOP_STAMPS)/route.done
 # ============================================================================
 
 # The router's database is repaired on its extracted parasitics and routed
-# again. The result replaces 5_route.odb, which the stock finishing steps
-# read.
+# again.
 $(eval $(call stage_key,gbdt_cluster,fix, \
   flow/common/fix_routed.tcl flow/common/extract_routed.tcl, \
   route,$(TOP_RESULTS)/5_4_fix.odb))
@@ -175,10 +174,26 @@ $(eval $(call stage_key,gbdt_cluster,fix, \
 $(TOP_STAMPS)/fix.done: $(TOP_STAMPS)/fix.key
 	$(call orfs,gbdt_cluster,$(CORES_gbdt_cluster_fix)) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/fix_routed.tcl RUN_LOG_NAME_STEM=5_4_fix
-	cp $(TOP_RESULTS)/5_4_fix.odb $(TOP_RESULTS)/5_route.odb
 	touch $@
 
 top-fix: $(TOP_STAMPS)/fix.done
+
+# Slew misses that the repair stage leaves, clock pins at the typical
+# corner among them, are repaired by stronger drivers or a split clock
+# leaf, and only the nets they touch are routed again. The result replaces
+# 5_route.odb, which the stock finishing steps read.
+$(eval $(call stage_key,gbdt_cluster,touchup, \
+  flow/common/touchup_routed.tcl flow/common/route_retry.tcl flow/common/extract_routed.tcl, \
+  fix,$(TOP_RESULTS)/5_5_touchup.odb))
+
+$(TOP_STAMPS)/touchup.done: $(TOP_STAMPS)/touchup.key
+	$(call orfs,gbdt_cluster,$(CORES_gbdt_cluster_fix)) run CORNERS='slow typical fast' \
+	  TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/touchup_routed.tcl RUN_LOG_NAME_STEM=5_5_touchup
+	cp $(TOP_RESULTS)/5_5_touchup.odb $(TOP_RESULTS)/5_route.odb
+	touch $@
+
+top-touchup: $(TOP_STAMPS)/touchup.done
 
 # ============================================================================
 # Top finishing
@@ -186,7 +201,7 @@ top-fix: $(TOP_STAMPS)/fix.done
 
 $(eval $(call stage_key,gbdt_cluster,final, \
   flow/gbdt_cluster/final_rc.tcl $(wildcard $(TOP_VIEWS)/gbdt_partition.gds), \
-  fix,$(TOP_RESULTS)/6_final.gds))
+  touchup,$(TOP_RESULTS)/6_final.gds))
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.key
 	$(call orfs,gbdt_cluster) do-finish do-gds

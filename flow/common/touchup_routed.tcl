@@ -1,0 +1,511 @@
+# ============================================================================
+# touchup_routed.tcl : last slew repairs on a routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [file normalize [info script]]] route_retry.tcl]
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set input_db      [setting TOUCHUP_INPUT_DB 5_4_fix.odb]
+set output_db     [setting TOUCHUP_OUTPUT_DB 5_5_touchup.odb]
+set constraints   [setting TOUCHUP_SDC $::env(CONSTRAINTS_SDC)]
+set slew_margin   [setting TOUCHUP_SLEW_MARGIN 2]
+set clock_limit   [setting TOUCHUP_CLOCK_SLEW 60]
+set clock_corner  [setting TOUCHUP_CLOCK_CORNER typical]
+set clock_margin  [setting TOUCHUP_CLOCK_MARGIN 5]
+set rounds        [setting TOUCHUP_ROUNDS 2]
+set iterations    [setting TOUCHUP_ROUTE_ITERATIONS 1]
+
+set stem [file rootname $output_db]
+set report [open $::env(REPORTS_DIR)/$stem.txt w]
+proc say {text} {
+  puts $text
+  puts $::report $text
+}
+say "input $input_db, output $output_db, constraints $constraints"
+say "slew margin $slew_margin%, clock slew $clock_limit ps at $clock_corner less $clock_margin%,\
+  at most $rounds rounds"
+
+# ============================================================================
+# Database
+# ============================================================================
+
+read_db $::env(RESULTS_DIR)/$input_db
+set ::clock_tree_built 1
+read_sdc $constraints
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Sign-off judges register and macro clock pins at the typical corner
+# against a limit of their own, which the flow's constraints do not carry.
+set clock_target [expr {$clock_limit * (1.0 - $clock_margin / 100.0)}]
+
+# ============================================================================
+# Procedures
+# ============================================================================
+
+set script_dir [file dirname [file normalize [info script]]]
+
+# Sign-off's extraction of the database as it stands, read for every corner
+proc extract {tag} {
+  set spef $::env(RESULTS_DIR)/${::stem}_$tag.spef
+  set db $::env(OBJECTS_DIR)/${::stem}_$tag.odb
+  write_db $db
+  set ::env(EXTRACT_DB) $db
+  set ::env(EXTRACT_SPEF) $spef
+  exec [info nameofexecutable] -no_splash -no_init -exit \
+    [file join $::script_dir extract_routed.tcl] >@ stdout 2>@ stderr
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Clock pins that sign-off judges: those of registers and macros
+proc clock_sinks {} {
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    dict set sinks [get_full_name $pin] 1
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "CLOCK" || ([$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK")} {
+        dict set sinks "[$inst getName]/[[$iterm getMTerm] getName]" 1
+      }
+    }
+  }
+  return $sinks
+}
+
+proc clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set nets [$net getName] 1
+    }
+  }
+  foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] 1
+    }
+  }
+  return $nets
+}
+
+proc pin_net {pin} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $pin]
+  if {$bterm ne "NULL"} {
+    return [$bterm getNet]
+  }
+  set pins [get_pins -quiet $pin]
+  if {![llength $pins]} {
+    return NULL
+  }
+  return [[sta::sta_to_db_pin $pins] getNet]
+}
+
+# Rows {corner pin limit slew} over the limit less the margin. Clock pins
+# count at the clock corner only, against the clock target.
+proc slew_misses {} {
+  set clocks [clock_nets]
+  set sinks [clock_sinks]
+  set misses {}
+  foreach corner $::env(CORNERS) {
+    set file [file join $::env(OBJECTS_DIR) touchup_slew.txt]
+    report_check_types -max_slew -corner $corner -max_count 100000 -digits 1 > $file
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    foreach line $lines {
+      if {[llength $line] < 4 || ![string is double -strict [lindex $line 1]]} continue
+      lassign $line pin limit slew
+      set net [pin_net $pin]
+      set on_clock [expr {$net ne "NULL" && [dict exists $clocks [$net getName]]}]
+      if {$on_clock} {
+        if {![dict exists $sinks $pin] || $corner ne $::clock_corner || $slew <= $::clock_target} continue
+      } elseif {$slew <= $limit * (1.0 - $::slew_margin / 100.0)} {
+        continue
+      }
+      lappend misses [list $corner $pin $limit $slew $on_clock]
+    }
+  }
+  return $misses
+}
+
+proc summary {when} {
+  foreach corner $::env(CORNERS) {
+    say [format "%-7s %-7s setup WNS %7.1f  hold WNS %6.1f" $when $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+  set misses [slew_misses]
+  foreach miss $misses {
+    say [format "%-7s %-7s slew %-48s %6.1f (limit %5.1f)%s" $when {*}[lrange $miss 0 1] \
+      [lindex $miss 3] [lindex $miss 2] [expr {[lindex $miss 4] ? " clock" : ""}]]
+  }
+  say "$when: [llength $misses] pins over"
+  return $misses
+}
+
+# The next stronger cell of the same function and threshold, by drive
+# strength in the name (BUFx3 to BUFx4f and so on)
+proc stronger {master} {
+  if {![regexp {^(.*)x(\d+)(p\d+)?(f?)_(ASAP7_75t_\w+)$} $master -> base whole fraction fast suffix]} {
+    return ""
+  }
+  set strength [expr {$whole + ($fraction eq "" ? 0 : [string range $fraction 1 end] / 10.0)}]
+  set best ""
+  set best_strength 1e9
+  foreach cell [get_lib_cells -quiet */${base}x*_$suffix] {
+    set name [get_name $cell]
+    if {[dict exists $::dont_use $name]} continue
+    if {![regexp {^.*x(\d+)(p\d+)?(f?)_} $name -> other_whole other_fraction]} continue
+    set other [expr {$other_whole + ($other_fraction eq "" ? 0 : [string range $other_fraction 1 end] / 10.0)}]
+    if {$other > $strength && $other < $best_strength} {
+      set best $name
+      set best_strength $other
+    }
+  }
+  return $best
+}
+
+set dont_use {}
+foreach pattern $::env(DONT_USE_CELLS) {
+  foreach cell [get_lib_cells -quiet */$pattern] {
+    dict set dont_use [get_name $cell] 1
+  }
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc iterm_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# A leaf that its strongest buffer cannot drive is split in two: a copy of
+# the buffer on the same input takes the loads nearer to the far end, and
+# each buffer moves to the middle of its own loads.
+proc split_leaf {net driver} {
+  set block [ord::get_db_block]
+  set inst [$driver getInst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lappend loads $iterm [iterm_point $iterm]
+    }
+  }
+  set count [expr {[llength $loads] / 2}]
+  if {$count < 2} {
+    return 0
+  }
+
+  # two groups from the two loads farthest apart
+  set far 0
+  set ends {}
+  foreach {a pa} $loads {
+    foreach {b pb} $loads {
+      set distance [expr {abs([lindex $pa 0] - [lindex $pb 0]) + abs([lindex $pa 1] - [lindex $pb 1])}]
+      if {$distance > $far} {
+        set far $distance
+        set ends [list $pa $pb]
+      }
+    }
+  }
+  set centers $ends
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set groups [list {} {}]
+    foreach {iterm point} $loads {
+      set side 0
+      set best 1e18
+      foreach index {0 1} {
+        lassign [lindex $centers $index] cx cy
+        set distance [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
+        if {$distance < $best} {
+          set best $distance
+          set side $index
+        }
+      }
+      lset groups $side [concat [lindex $groups $side] [list $iterm $point]]
+    }
+    set centers {}
+    foreach group $groups {
+      set sx 0
+      set sy 0
+      set n 0
+      foreach {iterm point} $group {
+        set sx [expr {$sx + [lindex $point 0]}]
+        set sy [expr {$sy + [lindex $point 1]}]
+        incr n
+      }
+      if {$n == 0} {
+        return 0
+      }
+      lappend centers [list [expr {$sx / $n}] [expr {$sy / $n}]]
+    }
+  }
+
+  # The group farther from the buffer goes to the copy.
+  lassign [iterm_point $driver] dx dy
+  set distances {}
+  foreach center $centers {
+    lappend distances [expr {abs([lindex $center 0] - $dx) + abs([lindex $center 1] - $dy)}]
+  }
+  set moved [expr {[lindex $distances 1] >= [lindex $distances 0] ? 1 : 0}]
+  set kept [expr {1 - $moved}]
+
+  set input [[$inst findITerm A] getNet]
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]_split
+  set new_net [$net getName]_split
+  make_instance $name [lindex [get_lib_cells */$master] 0]
+  make_net $new_net
+  connect_pin [$input getName] $name/A
+  connect_pin $new_net $name/Y
+  foreach {iterm point} [lindex $groups $moved] {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    disconnect_pin [$net getName] $pin
+    connect_pin $new_net $pin
+  }
+  set db_net [$block findNet $new_net]
+  $db_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $db_net setNonDefaultRule [$net getNonDefaultRule]
+  }
+
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  foreach {cell center} [list [$block findInst $name] [lindex $centers $moved] $inst [lindex $centers $kept]] {
+    $cell setLocation [expr {int([lindex $center 0] - $width / 2)}] [expr {int([lindex $center 1] - $height / 2)}]
+    $cell setPlacementStatus PLACED
+  }
+  say [format "split %s (%s): %d loads stay, %d go to %s" [$net getName] $master \
+    [expr {[llength [lindex $groups $kept]] / 2}] [expr {[llength [lindex $groups $moved]] / 2}] $name]
+  return 1
+}
+
+# One repair for each driver of a pin over its limit: a stronger cell
+# where there is one, else a split leaf for a clock net. A signal driver
+# that is already the strongest of its kind is reported and left.
+proc repair {misses} {
+  set block [ord::get_db_block]
+  set done {}
+  set changes 0
+  foreach miss $misses {
+    lassign $miss corner pin limit slew on_clock
+    set net [pin_net $pin]
+    if {$net eq "NULL"} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      say "no cell drives $pin, left as it is"
+      continue
+    }
+    set inst [$driver getInst]
+    if {[dict exists $done [$inst getName]]} continue
+    dict set done [$inst getName] 1
+    set master [[$inst getMaster] getName]
+    set better [stronger $master]
+    if {$better ne ""} {
+      replace_cell [$inst getName] [lindex [get_lib_cells */$better] 0]
+      say "resized [$inst getName]: $master -> $better (for $pin, $slew ps)"
+      incr changes
+    } elseif {$on_clock && [split_leaf $net $driver]} {
+      incr changes
+    } else {
+      say "no repair for $pin: [$inst getName] is $master"
+    }
+  }
+  return $changes
+}
+
+# ============================================================================
+# Snapshot helpers
+# ============================================================================
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc snapshot {} {
+  set insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set nets [$net getName] [net_pins $net]
+  }
+  return [list $insts $nets]
+}
+
+proc route_args {} {
+  set route_args {}
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  lappend route_args -droute_end_iter $::iterations
+  lappend route_args -output_drc $::env(REPORTS_DIR)/${::stem}_drc.rpt -verbose 1
+  return $route_args
+}
+
+# ============================================================================
+# Rounds
+# ============================================================================
+
+extract input
+set misses [summary before]
+set round 0
+set rerouted_total 0
+while {[llength $misses] && $round < $rounds} {
+  incr round
+  say "round $round"
+  remove_fillers
+  lassign [snapshot] before_insts before_nets
+
+  global_route -start_incremental
+  set changes [repair $misses]
+  if {$changes == 0} {
+    global_route -end_incremental
+    say "round $round: nothing that can be repaired here"
+    filler_placement $::env(FILL_CELLS)
+    break
+  }
+
+  # Only new and resized cells may move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_insts $name]} continue
+    if {[lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[lrange [dict get $before_insts $name] 1 2] ne [$inst getLocation]} continue
+    set status [$inst getPlacementStatus]
+    if {$status in {FIRM LOCKED COVER}} continue
+    lappend locked $inst $status
+    $inst setPlacementStatus LOCKED
+  }
+  set_placement_padding -global \
+    -left [setting CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0] \
+    -right [setting CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0]
+  detailed_placement
+  foreach {inst status} $locked {
+    $inst setPlacementStatus $status
+  }
+  utl::info FLW 990 "Placement violations [check_placement -verbose]."
+
+  # Nets whose pins changed, or whose cells changed master or place
+  set changed_insts {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne $now} {
+      dict set changed_insts $name 1
+      say "changed $name [dict exists $before_insts $name] [dict get $before_insts $name] -> $now"
+    }
+  }
+  set reroute {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+        set touched 1
+      }
+    }
+    if {$touched} {
+      lappend reroute $net
+    }
+  }
+  foreach net $reroute {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  say "round $round: [dict size $changed_insts] instances changed, [llength $reroute] nets rerouted:\
+    [lmap net [lrange $reroute 0 19] {$net getName}]"
+  incr rerouted_total [llength $reroute]
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt
+
+  # Read back unchanged, the routed top gave the router 310 spacing
+  # violations on M1 and M2 that no later iteration cleared, on a layout
+  # that sign-off's DRC passed. The router therefore runs a fixed number of
+  # iterations, and only a violation on a net that this round routed stops
+  # the stage.
+  detailed_route {*}[route_args]
+  set routed_names {}
+  foreach net $reroute {
+    dict set routed_names [$net getName] 1
+  }
+  set channel [open $::env(REPORTS_DIR)/${stem}_drc.rpt]
+  set on_routed 0
+  set elsewhere 0
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    set hit 0
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name] && [dict exists $routed_names $name]} {
+        set hit 1
+      }
+    }
+    if {$hit} {
+      incr on_routed
+      say "violation on a rerouted net: $line"
+    } else {
+      incr elsewhere
+    }
+  }
+  close $channel
+  say "round $round: router violations on rerouted nets $on_routed, on other wires $elsewhere"
+  if {$on_routed} {
+    utl::error FLW 994 "$on_routed router violations on the nets that this stage routed"
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 992 "the design has unrouted nets"
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  utl::info FLW 993 "Placement violations [check_placement -verbose]."
+  global_connect
+
+  extract round$round
+  set misses [summary "round$round"]
+}
+
+write_db $::env(RESULTS_DIR)/$output_db
+say "rounds $round, nets rerouted $rerouted_total, pins over at the end [llength $misses]"
+close $report

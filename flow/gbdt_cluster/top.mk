@@ -166,13 +166,17 @@ top-route: $(TOP_STAMPS)/route.done
 # ============================================================================
 
 # The router's database is repaired on its extracted parasitics and routed
-# again.
+# again. Setup is repaired too, to 10 ps past the limit: hold buffers on the
+# stream inputs, with about 90 ps of hold to spare at FF, left those paths
+# up to 25 ps short at SS after routing.
+TOP_FIX_SETTINGS = FIX_REPAIR_SETUP=1 FIX_SETUP_MARGIN=10
+
 $(eval $(call stage_key,gbdt_cluster,fix, \
   flow/common/fix_routed.tcl flow/common/extract_routed.tcl, \
   route,$(TOP_RESULTS)/5_4_fix.odb))
 
 $(TOP_STAMPS)/fix.done: $(TOP_STAMPS)/fix.key
-	$(call orfs,gbdt_cluster,$(CORES_gbdt_cluster_fix)) run \
+	$(call orfs,gbdt_cluster,$(CORES_gbdt_cluster_fix)) run $(TOP_FIX_SETTINGS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/fix_routed.tcl RUN_LOG_NAME_STEM=5_4_fix
 	touch $@
 

@@ -20,6 +20,9 @@ set slew_margin   [setting TOUCHUP_SLEW_MARGIN 2]
 set clock_limit   [setting TOUCHUP_CLOCK_SLEW 60]
 set clock_corner  [setting TOUCHUP_CLOCK_CORNER typical]
 set clock_margin  [setting TOUCHUP_CLOCK_MARGIN 5]
+set setup_margin  [setting TOUCHUP_SETUP_MARGIN 5]
+set hold_margin   [setting TOUCHUP_HOLD_MARGIN 10]
+set swap_cell     [setting TOUCHUP_HOLD_SWAP_CELL BUFx2_ASAP7_75t_R]
 set rounds        [setting TOUCHUP_ROUNDS 2]
 set iterations    [setting TOUCHUP_ROUTE_ITERATIONS 1]
 
@@ -31,7 +34,7 @@ proc say {text} {
 }
 say "input $input_db, output $output_db, constraints $constraints"
 say "slew margin $slew_margin%, clock slew $clock_limit ps at $clock_corner less $clock_margin%,\
-  at most $rounds rounds"
+  setup margin $setup_margin ps, hold margin $hold_margin ps, at most $rounds rounds"
 
 # ============================================================================
 # Database
@@ -138,7 +141,20 @@ proc slew_misses {} {
       } elseif {$slew <= $limit * (1.0 - $::slew_margin / 100.0)} {
         continue
       }
-      lappend misses [list $corner $pin $limit $slew $on_clock]
+      lappend misses [list slew $corner $pin $limit $slew $on_clock]
+    }
+  }
+  return $misses
+}
+
+# Rows {setup corner pin slack} of endpoints within the setup margin
+proc setup_misses {} {
+  set misses {}
+  set limit [sta::time_sta_ui [expr {$::setup_margin * 1e-12}]]
+  foreach corner $::env(CORNERS) {
+    foreach path_end [find_timing_paths -path_delay max -corner $corner -slack_max $limit \
+        -group_path_count 1000 -endpoint_path_count 1] {
+      lappend misses [list setup $corner [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
     }
   }
   return $misses
@@ -149,13 +165,80 @@ proc summary {when} {
     say [format "%-7s %-7s setup WNS %7.1f  hold WNS %6.1f" $when $corner \
       [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
   }
-  set misses [slew_misses]
+  set misses [concat [slew_misses] [setup_misses]]
   foreach miss $misses {
-    say [format "%-7s %-7s slew %-48s %6.1f (limit %5.1f)%s" $when {*}[lrange $miss 0 1] \
-      [lindex $miss 3] [lindex $miss 2] [expr {[lindex $miss 4] ? " clock" : ""}]]
+    if {[lindex $miss 0] eq "slew"} {
+      lassign $miss kind corner pin limit slew on_clock
+      say [format "%-7s %-7s slew  %-48s %6.1f (limit %5.1f)%s" $when $corner $pin $slew $limit \
+        [expr {$on_clock ? " clock" : ""}]]
+    } else {
+      lassign $miss kind corner pin slack
+      say [format "%-7s %-7s setup %-48s %6.1f" $when $corner $pin $slack]
+    }
   }
   say "$when: [llength $misses] pins over"
   return $misses
+}
+
+proc endpoint_slack {pin min_max corner} {
+  set worst 1e30
+  foreach path_end [find_timing_paths -path_delay $min_max -corner $corner -to [get_pins $pin]] {
+    set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+  }
+  return $worst
+}
+
+# A setup miss whose path runs through hold buffers is mended by putting a
+# plain buffer in place of the slowest of them, while hold at every corner
+# keeps its margin, both at the endpoint and over the whole design. The
+# hold repair of the earlier stages buffered some stream inputs for clock
+# arrivals that the trims later moved.
+proc swap_hold_buffer {pin corner} {
+  set path_end [lindex [find_timing_paths -path_delay max -corner $corner -to [get_pins $pin]] 0]
+  if {$path_end eq ""} {
+    return 0
+  }
+  set best ""
+  set best_delay 0
+  set previous ""
+  foreach point [get_property $path_end points] {
+    set point_pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $point_pin direction] eq "output"} {
+      set inst [get_cells -of_objects $point_pin]
+      if {[string match HB* [get_property $inst ref_name]] && $arrival - $previous > $best_delay} {
+        set best [get_full_name $inst]
+        set best_delay [expr {$arrival - $previous}]
+      }
+    }
+    set previous $arrival
+  }
+  if {$best eq ""} {
+    return 0
+  }
+
+  set master [get_property [get_cells $best] ref_name]
+  set before {}
+  foreach check_corner $::env(CORNERS) {
+    dict set before $check_corner [sta::worst_slack -min -corner $check_corner]
+  }
+  replace_cell $best [lindex [get_lib_cells */$::swap_cell] 0]
+  set keep 1
+  foreach check_corner $::env(CORNERS) {
+    set floor [expr {min($::hold_margin, [dict get $before $check_corner])}]
+    if {[endpoint_slack $pin min $check_corner] < $::hold_margin ||
+        [sta::worst_slack -min -corner $check_corner] < $floor} {
+      set keep 0
+    }
+  }
+  if {!$keep} {
+    replace_cell $best [lindex [get_lib_cells */$master] 0]
+    say "kept $best ($master) on $pin: hold would fall below its margin"
+    return 0
+  }
+  say [format "swapped %s: %s -> %s on %s, setup %.1f ps at %s" $best $master $::swap_cell $pin \
+    [endpoint_slack $pin max $corner] $corner]
+  return 1
 }
 
 # The next stronger cell of the same function and threshold, by drive
@@ -315,7 +398,18 @@ proc repair {misses} {
   set done {}
   set changes 0
   foreach miss $misses {
-    lassign $miss corner pin limit slew on_clock
+    if {[lindex $miss 0] eq "setup"} {
+      lassign $miss kind corner pin slack
+      for {set swap 0} {$swap < 3 && [endpoint_slack $pin max $corner] < $::setup_margin} {incr swap} {
+        if {![swap_hold_buffer $pin $corner]} break
+        incr changes
+      }
+      if {[endpoint_slack $pin max $corner] < $::setup_margin} {
+        say [format "no repair for setup at %s: %.1f ps at %s" $pin [endpoint_slack $pin max $corner] $corner]
+      }
+      continue
+    }
+    lassign $miss kind corner pin limit slew on_clock
     set net [pin_net $pin]
     if {$net eq "NULL"} continue
     set driver [driver_of $net]

@@ -4,7 +4,7 @@
 
 .PHONY: top-abstract top-synth top-floorplan top-global-place top-place
 .PHONY: top-report top-image top-check-floorplan check-floorplan-selftest clean-top
-.PHONY: top-cts top-global-route top-route top-fix top-touchup top-final top-final-report top-final-image top-bumps ci-top
+.PHONY: top-cts top-global-route top-route top-touchup top-final top-final-report top-final-image top-bumps ci-top
 .PHONY: top-views
 
 TOP         = build/gbdt_cluster
@@ -165,34 +165,21 @@ top-route: $(TOP_STAMPS)/route.done
 # Top repairs on the routed database
 # ============================================================================
 
-# The router's database is repaired on its extracted parasitics and routed
-# again. Setup is repaired too, to 10 ps past the limit: hold buffers on the
-# stream inputs, with about 90 ps of hold to spare at FF, left those paths
-# up to 25 ps short at SS after routing.
-TOP_FIX_SETTINGS = FIX_REPAIR_SETUP=1 FIX_SETUP_MARGIN=10
-
-$(eval $(call stage_key,gbdt_cluster,fix, \
-  flow/common/fix_routed.tcl flow/common/extract_routed.tcl, \
-  route,$(TOP_RESULTS)/5_4_fix.odb))
-
-$(TOP_STAMPS)/fix.done: $(TOP_STAMPS)/fix.key
-	$(call orfs,gbdt_cluster,$(CORES_gbdt_cluster_fix)) run $(TOP_FIX_SETTINGS) \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/fix_routed.tcl RUN_LOG_NAME_STEM=5_4_fix
-	touch $@
-
-top-fix: $(TOP_STAMPS)/fix.done
-
-# Slew misses that the repair stage leaves, clock pins at the typical
-# corner among them, are repaired by stronger drivers or a split clock
-# leaf, and only the nets they touch are routed again. The result replaces
-# 5_route.odb, which the stock finishing steps read.
+# Misses at sign-off's limits on the routed database are repaired here:
+# slew, with clock pins at the typical corner against sign-off's clock
+# limit, by stronger drivers or a split clock leaf, and setup by plain
+# buffers in place of hold buffers where hold keeps its margin. Only the
+# nets that the repairs touch are routed again. The result replaces
+# 5_route.odb, which the stock finishing steps read. The repair stage of
+# fix_routed.tcl serves the top's ECO round only, since its whole reroute
+# took 81 minutes on the top.
 $(eval $(call stage_key,gbdt_cluster,touchup, \
   flow/common/touchup_routed.tcl flow/common/route_retry.tcl flow/common/extract_routed.tcl, \
-  fix,$(TOP_RESULTS)/5_5_touchup.odb))
+  route,$(TOP_RESULTS)/5_5_touchup.odb))
 
 $(TOP_STAMPS)/touchup.done: $(TOP_STAMPS)/touchup.key
 	$(call orfs,gbdt_cluster,$(CORES_gbdt_cluster_fix)) run CORNERS='slow typical fast' \
-	  TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' \
+	  TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' TOUCHUP_INPUT_DB=5_3_fillcell.odb \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/touchup_routed.tcl RUN_LOG_NAME_STEM=5_5_touchup
 	cp $(TOP_RESULTS)/5_5_touchup.odb $(TOP_RESULTS)/5_route.odb
 	touch $@

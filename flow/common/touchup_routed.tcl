@@ -363,25 +363,22 @@ proc split_leaf {net driver} {
   set input [[$inst findITerm A] getNet]
   set master [[$inst getMaster] getName]
   set name [$inst getName]_split
-  set new_net [$net getName]_split
-  make_instance $name [lindex [get_lib_cells */$master] 0]
-  make_net $new_net
-  connect_pin [$input getName] $name/A
-  connect_pin $new_net $name/Y
-  foreach {iterm point} [lindex $groups $moved] {
-    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    disconnect_pin [$net getName] $pin
-    connect_pin $new_net $pin
-  }
-  set db_net [$block findNet $new_net]
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  set db_net [odb::dbNet_create $block [$net getName]_split]
   $db_net setSigType CLOCK
   if {[$net getNonDefaultRule] ne "NULL"} {
     $db_net setNonDefaultRule [$net getNonDefaultRule]
   }
+  [$copy findITerm A] connect $input
+  [$copy findITerm Y] connect $db_net
+  foreach {iterm point} [lindex $groups $moved] {
+    $iterm disconnect
+    $iterm connect $db_net
+  }
 
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
-  foreach {cell center} [list [$block findInst $name] [lindex $centers $moved] $inst [lindex $centers $kept]] {
+  foreach {cell center} [list $copy [lindex $centers $moved] $inst [lindex $centers $kept]] {
     $cell setLocation [expr {int([lindex $center 0] - $width / 2)}] [expr {int([lindex $center 1] - $height / 2)}]
     $cell setPlacementStatus PLACED
   }
@@ -492,7 +489,9 @@ while {[llength $misses] && $round < $rounds} {
   lassign [snapshot] before_insts before_nets
 
   global_route -start_incremental
-  set changes [repair $misses]
+  if {[catch {repair $misses} changes]} {
+    utl::error FLW 996 "repairs failed: $::errorInfo"
+  }
   if {$changes == 0} {
     global_route -end_incremental
     say "round $round: nothing that can be repaired here"

@@ -424,6 +424,7 @@ proc repair {misses} {
       say "resized [$inst getName]: $master -> $better (for $pin, $slew ps)"
       incr changes
     } elseif {$on_clock && [split_leaf $net $driver]} {
+      dict set done [$inst getName]_split 1
       incr changes
     } else {
       say "no repair for $pin: [$inst getName] is $master"
@@ -527,7 +528,8 @@ while {[llength $misses] && $round < $rounds} {
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne $now} {
       dict set changed_insts $name 1
-      say "changed $name [dict exists $before_insts $name] [dict get $before_insts $name] -> $now"
+      set was [expr {[dict exists $before_insts $name] ? [dict get $before_insts $name] : "new"}]
+      say "changed $name $was -> $now"
     }
   }
   set reroute {}

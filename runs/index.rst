@@ -53,6 +53,9 @@ partition, release 1.1          signed off    2bff161  n/r     +44.3 ps    0    
 partition, release 1.2          signed off    3c77c08  n/r     +43.9 ps    0    +12.8 ps FF  0         0            release_1_2
 partition, ECO, release 1.2     open          3c77c08  n/r     +15.9 ps    0    +12.8 ps FF  0         0            release_1_2
 top, release 1.2                failed        3c77c08  n/r     +43.7 ps    0    +6.2 ps FF   0         0            release_1_2
+partition, release 1.2 build 2  signed off    c1cbe6e  n/r     +43.9 ps    0    +12.8 ps FF  0         0            release_1_2
+partition, ECO, 1.2 build 2     open          c1cbe6e  n/r     +15.9 ps    0    +12.8 ps FF  0         0            release_1_2
+top, release 1.2 build 2        signed off    c1cbe6e  22,667  +9.6 ps     0    +3.8 ps FF   0         0            release_1_2
 ==============================  ============  =======  ======  ==========  ===  ===========  ========  ===========  =========================
 
 The first clean rebuilds ran from a fresh checkout of commit 8f889a7, and
@@ -73,7 +76,10 @@ both levels and signed them off; every sign-off figure repeats the
 runs before it. The release 1.1 partition is the partition step of a
 ``make signoff`` of commit 50f6d19 in a fresh checkout. The release 1.2
 runs are the ``make signoff`` of commit 3c77c08, and the top's sign-off
-there failed on five slew pins. The tree
+there failed on five slew pins. The release 1.2 build 2 runs laid out the
+RTL of commit c1cbe6e: the top was routed at e167f9e, touched up and
+finished at e45942e to b2dfd8c, and signed off with ``--record`` at
+b2dfd8c; the partitions' sign-off ran in the ``make signoff`` of e45942e. The tree
 trials ran in scratch folders from release 1.0's placement. The setup of
 the tree trials is the
 flow's own at global routing. Cell counts are standard cells without taps

@@ -133,11 +133,166 @@ The electrical miss is the input of a repeater, ``place6011``, that a
 BUFx3 (``place6012``) drives over a 126 um vertical wire. The clock slew
 miss is at TT on four register clock pins behind one leaf of the tree,
 whose nets the repair stage leaves alone. Both need an ECO on the routed
-database, which was not written.
+database, which the second build's touch-up stage provides (section 6).
 
 5 Not run
 =========
 
-On this build the following were not run: the top's ECO round and its
+On the first build the following were not run: the top's ECO round and its
 sign-off, the own checks of both revisions, ``make views-check``, the
 hand-off SDCs, ``signoff run --release``, and ``make hold-report``.
+
+6 Second build
+==============
+
+6.1 Change
+----------
+
+The second build lays out the cdc mend of commit c1cbe6e. A short core
+reset could end before the ``pclk`` side saw it, and the core then answered
+the still-raised request a second time while the ``pclk`` side sampled the
+first answer. The core side now answers each request once and holds its
+acknowledge through a core reset until it sees the request fall, and its
+copy of the request is cleared only at power-up. The reset window check
+sweeps a short core reset across that window. On the RTL of commit 42a3a01
+it failed with reads that returned part of the counter with
+``apb_pslverr`` = 1 (122 and 103 faults in the two delay draws), and it
+passes on the mended RTL.
+
+6.2 Run
+-------
+
+``make top-route`` of commit e167f9e ran in a fresh clone with an empty
+HOME and a copy of the first build's partition folders, whose inputs are
+unchanged (every partition stage was found current). Synthesis to global
+routing took 36 minutes and detailed routing 55 minutes on 8 threads,
+ending with 0 violations after iteration 0 had read 356.
+
+``make signoff`` of commit 6bf5874 then started the repair stage, which
+found setup 24.8 ps short at SS on the stream inputs and one slew miss.
+Each of those input paths carried two HB4xp67 hold buffers (174 and 105
+ps at SS) from the hold repair of earlier stages, with about 90 ps of hold
+to spare at FF. The repair stage does not touch hold buffers, and its
+whole reroute takes over an hour on the top, so it was stopped. From
+commit e45942e the top's routed database goes to a touch-up stage
+instead (section 6.3), and ``make signoff`` ran again at that commit.
+
+6.3 Touch-up stage
+------------------
+
+The touch-up stage (``flow/common/touchup_routed.tcl``) reads the routed
+database with sign-off's extraction at SS, TT and FF. It counts slew at
+sign-off's limits less 2%, register and macro clock pins at TT against the
+60 ps clock limit less 5%, and setup within 5 ps. A slew miss gets a
+stronger driver of the same kind, or, on a clock net whose buffer is
+already the strongest, a split leaf. A setup miss gets a plain buffer in
+place of the slowest hold buffer on its path, kept only where hold keeps
+10 ps at every corner, at the endpoint and over the design. Only the nets
+that it touches are routed again, for two router iterations, and a router
+violation on one of them stops the stage.
+
+Its first round, on the routed database of this build:
+
+.. code-block:: text
+
+   before  slow    setup WNS   -26.3  hold WNS    9.9
+   before  fast    setup WNS   233.0  hold WNS    3.8
+   before  slow    slew  place5904/A                                       215.8 (limit 200.0)
+   before  typical slew  u_partition2/clk                                   61.4 (limit 200.0) clock
+   before  slow    setup u_stream_in.skid_user[29]$_DFF_P_/D               -26.3
+   before  slow    setup u_stream_in.skid_user[2]$_DFF_P_/D                -24.5
+   before  slow    setup u_stream_in.skid_user[26]$_DFF_P_/D               -16.5
+   resized place5905: BUFx3_ASAP7_75t_L -> BUFx4_ASAP7_75t_L (for place5904/A, 215.8 ps)
+   resized place5857: BUFx2_ASAP7_75t_L -> BUFx3_ASAP7_75t_L (for _21418_/C, 197.2 ps)
+   resized clkbuf_partition_1: BUFx16f_ASAP7_75t_L -> BUFx24_ASAP7_75t_L (for u_partition2/clk, 61.4 ps)
+   swapped hold8422: HB4xp67_ASAP7_75t_R -> BUFx2_ASAP7_75t_R on u_stream_in.skid_user[29]$_DFF_P_/D, setup 123.5 ps at slow
+   (three more hold buffers swapped the same way)
+   round 1: 7 instances changed, 14 nets rerouted
+   round 1: router violations on rerouted nets 0, on other wires 465
+   round1  slow    setup WNS     7.4  hold WNS    9.9
+   round1  fast    setup WNS   240.3  hold WNS    3.8
+   round1  slow    slew  place5904/A                                       204.0 (limit 200.0)
+   round1  typical slew  u_partition2/clk                                   60.7 (limit 200.0) clock
+
+The second round stopped on a fault of the script (the leaf split created
+its net with ``make_net``, which left it out of the database). The split
+was rewritten with odb calls, and the stage ran again from the database
+that the first round had written, with the script of commit b2dfd8c:
+
+.. code-block:: text
+
+   resized place5905: BUFx4_ASAP7_75t_L -> BUFx5_ASAP7_75t_L (for place5904/A, 204.0 ps)
+   split clk_partition (BUFx24_ASAP7_75t_L): 2 loads stay, 2 go to clkbuf_partition_1_split
+   round 1: 3 instances changed, 5 nets rerouted: net5904 clk_partition_spine net2363 clk_partition clk_partition_split
+   round 1: router violations on rerouted nets 0, on other wires 464
+   round1  slow    setup WNS     7.4  hold WNS    9.9
+   round1  fast    setup WNS   240.3  hold WNS    3.8
+   round1: 0 pins over
+
+Read back unchanged, the routed top gives the router 310 to 477 spacing
+violations on M1 and M2 that no later iteration clears (an untouched
+release 1.2 database gave 310). None of them lies on a net that the stage
+routed. Each round took about 45 minutes, most of it in the router's two
+passes over the whole block. The committed stage would run both rounds in
+one session from the routed database; that run was not repeated.
+
+The split moved the partitions' clock apart: partitions 0 and 1 now see
+it 41.6 ps after the register mean at SS, and partitions 2 and 3 21.0 ps
+after (``6_final_clock_tree.txt``). The registers' skew reads 64.7 ps at
+SS and 37.6 ps at FF, over the targets of 49 and 35 ps (specification,
+section 7.5).
+
+6.4 Sign-off
+------------
+
+``make top-final top-views`` finished the top in 13 minutes. The top's
+sign-off then ran alone, as ``signoff run signoff/gbdt_cluster.toml
+--record`` in the build's checkout at commit b2dfd8c:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 114 s
+   PASS  slack        42 of 42 items passed, 117 s
+   PASS  crossings    11 of 11 items passed, 125 s
+   PASS  clocks       16 of 16 items passed, 401 s
+           slew/func/TT 52.005 ps (at most 60), u_doc_assembler.out_data[194]$_DFF_P_/CLK; 0 of 5960 pins over
+           port_skew/func/SS/clk 0.01863 ns (at most 0.04685); 0 of 659 port registers over
+   PASS  lvs          7 of 7 items passed, 687 s
+   PASS  drc          3 of 3 items passed, 1492 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=3776.5 wire_length_um=2.4716e+05 power_mw=177.28
+            period_ns=0.937 setup_slack_ns=0.009591 hold_slack_ns=0.003765 ...
+   SIGNOFF PASS gbdt_cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The electrical worst pin is ``place5904/A`` at 196.0 ps at SS, after the
+two upsizings of its driver. The partitions' signoff runs of the same
+``make signoff`` gave SIGNOFF PASS for ``gbdt_partition`` (a rerun at the
+same commit, after the first was cut short) and SIGNOFF OPEN for
+``gbdt_partition_eco`` on the frozen 'tool:' row, as before.
+
+The own checks of the base then ran on this build. xcheck, the reset
+window check, scan isolation at both levels, the cell counts, the
+floorplan check and the scan flush (36 chains, 25,205 scan flops) pass.
+Flat timing fails:
+
+.. code-block:: text
+
+   mode   corner  setup WNS    setup TNS   hold WNS     hold TNS  (ps)
+   func   SS           -0.6         -0.6        9.9          0.0
+   func   FF          223.2          0.0        3.8          0.0
+   FAIL  flat_timing gbdt_cluster  1 problems; setup WNS -0.6 ps, hold WNS 3.8 ps over 4 mode and corner runs
+
+The failing path is ``s_axis_tuser[25]`` to
+``u_stream_in.skid_user[25]``, through two HB4xp67 hold buffers (151 and
+104 ps at SS). Flat timing references the input to a clock network delay
+of 440.2 ps, where the top's own timing gave the path 7.4 ps. The touch-up
+stage aimed at 5 ps of setup, which left this input's hold buffers in
+place. A round with a larger setup margin was not run.
+
+6.5 Not run
+-----------
+
+The top's ECO round and its sign-off, the ECO revision's own checks,
+``make views-check``, the hand-off SDCs, ``signoff run --release`` and
+``make hold-report`` were not run on this build.

@@ -13,15 +13,16 @@ and 1.100 GHz (timing ECO revision).
 ![Routed cluster](runs/gbdt_cluster_route.png)
 
 The picture shows the routed top (`make top-final-image` on the
-base build of `make signoff` at a483d29): four partitions around the spine, the border tables at the
+release 1.2 build of commit b2dfd8c): four partitions around the spine, the border tables at the
 west end, the ID FIFO register file at the east end, the monitor keep-out
 (red) and its M7 corridor to the south edge (orange).
 
 ## Status
 
 Release 1.2 is the current state of this block. It lays out the RTL
-repairs of commit 2229c77 to the top level's reset and idle handling, on
-release 1.1's partition and flow (record "Release 1.2 build"):
+repairs of commits 2229c77 and c1cbe6e to the top level's reset and idle
+handling, on release 1.1's partition (record "Release 1.2 build",
+section 6):
 
 - A table beat taken before a core reset was lost. The input registers now
   keep held table beats across a core reset and execute them after it, and
@@ -32,81 +33,111 @@ release 1.1's partition and flow (record "Release 1.2 build"):
   behind each synchronizer, and the cdc takes a core access two `pclk`
   cycles after apb_regs raises it, so that an APB reset clears a request
   torn by the master's own reset first.
+- A short core reset could end before the `pclk` side saw it, and the core
+  then answered the still-raised request a second time while the `pclk`
+  side sampled the first answer. The core side now answers each request
+  once and holds its acknowledge through a core reset until it sees the
+  request fall, and its copy of the request is cleared only at power-up.
 - An APB reset caused slave errors, and a short core reset a stale STATUS.
   The `pclk` copy of configuration-valid is now cleared by the core reset.
 - The cluster's own input stall counted towards IDLE_TIMEOUT and split
   batches at timeouts of 0 to 2. Only cycles with `s_axis_tready` high and
   no beat offered count now.
 
-The bench tests each case (each test fails on the RTL of 2bff161), and
-the own check `own-reset-window` sweeps both resets across every `pclk`
-edge of an access on a gate netlist of the APB side with a delay drawn for
-every gate (141 mixed completions or torn writes on 2bff161, none since).
+The bench tests the first, fourth and fifth case, and each of those tests
+fails on the RTL of 2bff161. The own check `own-reset-window` covers the
+second and third case. It sweeps both resets across every `pclk` edge of an access, and a short core reset
+across the cdc's second answer, on a gate netlist of the APB side with a
+delay drawn for every gate and a wire for every flop input (141 mixed
+completions or torn writes on 2bff161; 122 and 103 mixed reads in the two
+delay draws on 42a3a01, whose RTL had the first mend only; none since).
+Zero-delay simulation cannot show the second and third case, so the
+bench does not test them.
 
-The base revision's partition is **signed off** at 1.067 GHz:
-`make signoff` at commit 3c77c08, in a fresh checkout with an empty HOME
-and a copy of the partition build folder of a clean `make partition-final
-partition-views` at 9802b5c (whose partition inputs are the same), gives
-SIGNOFF PASS for `gbdt_partition` with setup +43.9 ps at SS, hold +12.8 ps
-at FF and 38.4 mW. Its ECO round at 0.909 ns finds nothing to repair
-(setup +15.9 ps, hold +12.8 ps at sign-off), and `gbdt_partition_eco`
-stays SIGNOFF OPEN on the frozen 'tool:' row only, as in releases 1.0 and
-1.1. The release 1.2 top `gbdt_cluster` is built and
-**not signed off**. The same `make signoff` built it from synthesis with 0
-routing violations, and its repair stage left one slew miss. `signoff run
---record` on that build, at commit 92c034e, gives SIGNOFF FAIL on two checks
-and five pins, with 26 checks passing:
+The top's flow changed with this build. The whole-reroute repair stage
+took 81 minutes on the top and could not mend setup lost to hold buffers,
+so the top's routed database now goes through a touch-up stage
+(`flow/common/touchup_routed.tcl`, specification section 9). It mends
+slew misses, with register and macro clock pins at TT against the 60 ps
+clock limit, by stronger drivers or a split clock leaf, and setup misses
+by plain buffers in place of hold buffers where hold keeps 10 ps, and it
+routes only the nets that it touches. The repair stage still serves the
+partition and the ECO rounds.
 
-- electrical: one input over the slew limit at SS, `place6011/A` at
-  206.3 ps against 200 ps. A BUFx3 repeater (`place6012`) drives it over a
-  126 um wire.
-- clocks: four register clock pins over the 60 ps clock slew limit at TT
-  (worst 64.9 ps at `u_score_merge.arrived_score[3][3]`), in func and
-  shift mode.
+Both levels of the base revision are **signed off** at 1.067 GHz by the
+sign-off command, and the project's own flat timing check fails on the
+top by 0.6 ps (below):
 
-Setup is +43.7 ps at SS and hold +6.2 ps at FF, with 177.3 mW. DRC, LVS,
-routing, equivalence, the crossings check with the new synchronizer
-structure, gate-level simulation, bench, coverage, mutants, power, the
-drop and the levels check pass. The figures that `--record` wrote were
-not committed, since the run failed. The two misses need a scripted
-ECO on the routed database (upsizing the repeater and the leaf buffer of
-those clock pins) and the top's sign-off again, which were not done. The
-ECO revision's top round, its sign-off, the own checks, `make
-views-check` and the hand-off SDCs were not run on this build: `make
-signoff` was stopped after its second step, so that the top's sign-off ran
-alone.
+- Top `gbdt_cluster`: **SIGNOFF PASS** (all 28 checks that apply), setup
+  +9.6 ps at SS, hold +3.8 ps at FF, 177.3 mW, clock slew at most 52.0 ps
+  at TT and slew at most 196 ps at SS. `signoff run --record` ran on the
+  build of commit b2dfd8c described below, and runs/signoff.csv holds its
+  figures from this commit on.
+- Partition `gbdt_partition`: **SIGNOFF PASS**, setup +43.9 ps at SS,
+  hold +12.8 ps at FF, 38.4 mW, within the recorded figures. Its inputs are
+  those of release 1.1's flow, and its build folder is a copy of a clean
+  `make partition-final partition-views` at 9802b5c; `make signoff` found
+  every stage current. The run ran at commit e45942e.
+- Partition `gbdt_partition_eco`: its ECO round at 0.909 ns finds nothing
+  to repair (setup +15.9 ps, hold +12.8 ps at sign-off), so it stays
+  SIGNOFF OPEN on the frozen 'tool:' row only. The row was tried again
+  with this build (signoff 1.6d) and gives the same.
 
-Release 1.1 stays buildable from commit 9802b5c and release 1.0 from
-commit 2aa583d. Until the release 1.2 top is signed off, the block's last signed-off top
-is release 1.1's (below), built from the RTL of commit 2bff161, which has
-the four faults above. The open items of release 1.1 still stand, and
-release 1.2 adds the following:
+The top was built as follows (record "Release 1.2 build", section 6).
+`make top-route` at commit e167f9e, in a fresh clone with an empty HOME
+and that partition folder, built the top from synthesis to detailed
+routing (0 violations). `make signoff` at e45942e then ran the touch-up
+stage. Its first round swapped four hold buffers and resized three
+drivers; its second stopped on a fault of the script, which commit
+b2dfd8c mends, and the stage was run again from the first round's
+database with that script. It split the partitions' clock leaf and
+resized one repeater, and left no pin over. `make top-final top-views`
+then finished the top, and the top's sign-off ran alone. The committed
+stage runs both rounds in one session; that was not repeated.
 
-- In the laid-out RTL (commit 3c77c08), a core reset of about one `clk`
-  cycle that falls within about 1.3 ns after the `pclk` edge two before
-  the cdc's decision ends before the `pclk` side has seen it. The core
-  then answers the still-raised request a second time and rewrites its
-  acknowledge data while the `pclk` side samples the first answer, so with
-  real delays a read can return a mix of the two (port interface, section
-  7.3). The RTL from commit c1cbe6e on mends it: the core side answers each
-  request once and holds its acknowledge through a core reset until it
-  sees the request fall, and its copy of the request is cleared only at
-  power-up. That RTL is not laid out yet. Zero-delay simulation shows a
-  clean error there; the own check `own-reset-window` now sweeps a short
-  core reset across the window on a gate netlist with delays, and fails on
-  the RTL of commit 42a3a01 (reads completed with a mix) and passes on the
-  mended RTL.
-- The comment on the stream ports in core_reset.sv ("no beat the source
-  saw refused enters the core") was wrong for table beats in the laid-out
-  RTL: a table beat offered in the cycle in which `rst_n` falls is taken
-  and executed (port interface, section 6.1). The RTL from commit c1cbe6e
-  on states this.
+The own checks of the base ran on this build. `own-xcheck`,
+`own-reset-window`, `own-isolation` (both levels), `own-counts` (110,766
+placed cells, SLVT 3.6% at the top), `own-floorplan` and `own-scan` (36
+chains) pass. `own-flat-timing` **fails**: flat timing of both netlists
+reads setup -0.6 ps at SS on `s_axis_tuser[25]` to
+`u_stream_in.skid_user[25]`, a stream input that still carries two hold
+buffers, with hold +3.8 ps at FF.
+
+Open on release 1.2:
+
+- The ECO revision was not built again on this base: the top's ECO round
+  (whose whole reroute takes over an hour), its sign-off, the ECO
+  revision's own checks, `make views-check`, the hand-off SDCs and
+  `signoff run --release` were not run. The last signed-off ECO top is
+  release 1.1's, on the RTL of commit 2bff161. So the ECO rounds of the
+  repairs are open.
+- The own flat timing check fails by 0.6 ps of setup at SS on a stream
+  input (above). Flat timing puts that input's reference clock about 10 ps
+  later than the top's own timing does, and the touch-up stage aimed at
+  5 ps. A further touch-up round with a larger setup margin would put
+  plain buffers in place of the remaining hold buffers on those inputs
+  (about 90 ps of hold to spare at FF). It was not run.
+- The top's setup margin is thin: +9.6 ps at SS in sign-off, on stream
+  inputs that still carry hold buffers. The registers' skew reads 64.7 ps at SS and
+  37.6 ps at FF after routing, over the targets of 49 and 35 ps
+  (specification, section 7.5), and the leaf split put partitions 0 and 1
+  21 ps later than partitions 2 and 3 at SS. Sign-off's timing, clock and
+  port-skew checks pass with these.
+- The touch-up stage's router leaves 464 violations on wires that it did
+  not route, which it reads back from the routed top (an untouched
+  database gave 310). Sign-off's DRC passes on the result.
 - Every core access takes two more wait states (8 undisturbed, at most 17
   with `presetn` high), the cost of letting an APB reset clear a torn
   request.
 - The cdc's error acknowledge from the core (a request that reaches the
   core before its reload) is not reached by the bench, because the `pclk`
   side's abort always comes first.
+- The open items of release 1.1 below still stand.
+
+Release 1.2's first build (commit 3c77c08, without the third mend) failed
+the top's sign-off on five slew pins, which the touch-up stage now mends.
+Release 1.1 stays buildable from commit 9802b5c and release 1.0 from
+commit 2aa583d.
 
 ### Release 1.1
 

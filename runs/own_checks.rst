@@ -44,7 +44,25 @@ placed and final databases. The make variables ``OWN_PARTITION_SIGNOFF``,
 and netlist twins point them elsewhere, and ``OWN_REVISION=eco`` applies
 the ECO revision's SLVT limit.
 
-The last run was the end of ``make signoff`` in a fresh checkout of
+The last run was on the second build of release 1.2 (commit b2dfd8c,
+record "Release 1.2 build", section 6.4), after both levels' sign-off runs.
+Flat timing failed and the others passed:
+
+.. code-block:: text
+
+   PASS  scan_flush gbdt_cluster  36 chains, 25205 scan flops, lengths 143 to 1936
+   PASS  scan_isolation gbdt_partition  func mode proved, shift mode reaches state; 8 scan inputs, 4814 flip-flops, 11 clock gates and macros, 85223 compared points
+   PASS  scan_isolation gbdt_cluster  func mode proved, shift mode reaches state; 36 scan inputs, 25216 flip-flops, 112 clock gates and macros, 451059 compared points
+   PASS  xcheck gbdt_cluster  1359 clk and 127 pclk cycles checked, 8 APB accesses, no unknown control output
+   PASS  reset_window gbdt_cluster  17506 trials in 2 delay draws, 6834 transfers completed, none mixed (80 s)
+   FAIL  flat_timing gbdt_cluster  1 problems; setup WNS -0.6 ps, hold WNS 3.8 ps over 4 mode and corner runs
+   PASS  cell_counts  110766 placed cells over all levels (target 108000), 131675 routed, SLVT 5.21% partition, 3.61% top (at most 25%, base)
+
+The floorplan check passed every item at both levels. The flat timing
+miss is ``u_stream_in.skid_user[25]`` from ``s_axis_tuser[25]``, a stream
+input that still carries two hold buffers.
+
+The run before was the end of ``make signoff`` in a fresh checkout of
 commit a483d29 with an empty build/, after both levels' sign-off runs. All
 six checks passed:
 

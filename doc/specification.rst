@@ -916,7 +916,8 @@ hold to 10 ps, moves only new and resized cells, and routes every signal
 net again, because a partial reroute stopped on unchanged pins without
 access points. The margins allow for that reroute, which moved the top's
 hold by about 6 ps. The top's round reads the ECO partition's views and
-ends with the touch-up stage described in section 9. A round that finds
+ends with the touch-up stage described in section 9, which there swaps
+hold buffers on paths within 20 ps of a setup miss. A round that finds
 no miss at sign-off's limits keeps the base's database unchanged, as the
 partition's does, since its setup at 0.909 ns is about 100 ps.
 
@@ -957,8 +958,8 @@ against 3% of the instances and routes every signal net again. The top,
 whose whole reroute takes over an hour, passes a touch-up stage instead.
 It mends slew misses (register and macro clock pins at TT against the
 60 ps clock limit among them) by a stronger driver or a split clock leaf,
-and setup misses by a plain buffer in place of a hold buffer wherever hold
-keeps 10 ps at every corner. Only the nets that it touches are routed
+and setup misses within 5 ps by a plain buffer in place of a hold buffer
+wherever hold keeps 10 ps at every corner. Only the nets that it touches are routed
 again, for two router iterations, and a router violation on one of them
 stops the stage. The floorplan check
 and its fault self-test run in CI on the placed top. ``make signoff`` runs

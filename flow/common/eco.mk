@@ -20,6 +20,13 @@ ECO_PARTITION_VIEWS = $(CURDIR)/$(PARTITION_ECO)/views
 ECO_SETTINGS = FIX_INPUT_DB=base_6_final.odb FIX_OUTPUT_DB=5_4_eco.odb \
   FIX_REPAIR_SETUP=1 FIX_SETUP_MARGIN=10 FIX_SETUP_SEQUENCE=vt_swap,sizeup,buffer
 
+# The touch-up after the round swaps hold buffers for plain ones on paths
+# within 20 ps of a setup miss. On the base top, the touch-up's worst setup
+# slack at SS was +7.4 ps, and the flat timing check then found a stream
+# input at -0.6 ps (sign-off: +9.6 ps), since on its parasitics the mean
+# register arrival that input budgets refer to is 10 ps later.
+ECO_TOUCHUP_SETTINGS = TOUCHUP_SETUP_MARGIN=20
+
 # ============================================================================
 # Stage keys
 # ============================================================================
@@ -82,7 +89,7 @@ partition-eco-views: $(PARTITION_ECO_STAMPS)/views.done
 $(eval $(call eco_key,gbdt_cluster,gbdt_cluster_eco, \
   $(ECO_SCRIPTS) flow/common/route_retry.tcl flow/common/touchup_routed.tcl constraints/gbdt_cluster.sdc constraints/gbdt_cluster_eco.sdc \
   $(PARTITION_ECO_STAMPS)/eco.key, \
-  $(TOP_STAMPS)/final.done,$(TOP_ECO_RESULTS)/6_final.gds,$(ECO_SETTINGS)))
+  $(TOP_STAMPS)/final.done,$(TOP_ECO_RESULTS)/6_final.gds,$(ECO_SETTINGS) $(ECO_TOUCHUP_SETTINGS)))
 
 $(TOP_ECO_STAMPS)/eco.done: $(TOP_ECO_STAMPS)/eco.key $(PARTITION_ECO_STAMPS)/views.done
 	rm -rf $(TOP_ECO)/results $(TOP_ECO)/logs $(TOP_ECO)/reports $(TOP_ECO)/objects
@@ -97,7 +104,7 @@ $(TOP_ECO_STAMPS)/eco.done: $(TOP_ECO_STAMPS)/eco.key $(PARTITION_ECO_STAMPS)/vi
 	  RUN_SCRIPT=$(CURDIR)/flow/common/touchup_routed.tcl RUN_LOG_NAME_STEM=5_5_touchup \
 	  PARTITION_VIEWS=$(ECO_PARTITION_VIEWS) \
 	  TOUCHUP_INPUT_DB=5_4_eco.odb TOUCHUP_OUTPUT_DB=5_5_eco_touchup.odb \
-	  TOUCHUP_SDC=$(CURDIR)/constraints/gbdt_cluster_eco.sdc
+	  TOUCHUP_SDC=$(CURDIR)/constraints/gbdt_cluster_eco.sdc $(ECO_TOUCHUP_SETTINGS)
 	cp $(TOP_ECO_RESULTS)/5_5_eco_touchup.odb $(TOP_ECO_RESULTS)/5_route.odb
 	cp $(TOP_ECO_RESULTS)/5_4_eco.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	$(call orfs,gbdt_cluster,,gbdt_cluster_eco) do-finish do-gds PARTITION_VIEWS=$(ECO_PARTITION_VIEWS)

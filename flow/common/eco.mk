@@ -23,8 +23,9 @@ ECO_SETTINGS = FIX_INPUT_DB=base_6_final.odb FIX_OUTPUT_DB=5_4_eco.odb \
 # The touch-up after the round swaps hold buffers for plain ones on paths
 # within 20 ps of a setup miss. On the base top, the touch-up's worst setup
 # slack at SS was +7.4 ps, and the flat timing check then found a stream
-# input at -0.6 ps (sign-off: +9.6 ps), since on its parasitics the mean
-# register arrival that input budgets refer to is 10 ps later.
+# input at -0.6 ps (sign-off: +9.6 ps). Flat timing counts the partitions'
+# registers, which the clock reaches later, into the mean register arrival
+# that the input budgets refer to, and so puts that reference 10 ps later.
 ECO_TOUCHUP_SETTINGS = TOUCHUP_SETUP_MARGIN=20
 
 # ============================================================================

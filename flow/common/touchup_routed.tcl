@@ -561,10 +561,16 @@ while {[llength $misses] && $round < $rounds} {
   # that sign-off's DRC passed. The router therefore runs a fixed number of
   # iterations, and only a violation on a net that this round routed stops
   # the stage.
+  set ::route_retry_nets {}
   detailed_route {*}[route_args]
   set routed_names {}
-  foreach net $reroute {
+  foreach net [concat $reroute $::route_retry_nets] {
     dict set routed_names [$net getName] 1
+  }
+  if {[llength $::route_retry_nets]} {
+    say "round $round: routed again after a lost access point:\
+      [lmap net $::route_retry_nets {$net getName}]"
+    incr rerouted_total [llength $::route_retry_nets]
   }
   set channel [open $::env(REPORTS_DIR)/${stem}_drc.rpt]
   set on_routed 0

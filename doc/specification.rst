@@ -916,8 +916,7 @@ hold to 10 ps, moves only new and resized cells, and routes every signal
 net again, because a partial reroute stopped on unchanged pins without
 access points. The margins allow for that reroute, which moved the top's
 hold by about 6 ps. The top's round reads the ECO partition's views and
-ends with the touch-up stage described in section 9, which there swaps
-hold buffers on paths within 20 ps of a setup miss. A round that finds
+ends with the touch-up stage described in section 9. A round that finds
 no miss at sign-off's limits keeps the base's database unchanged, as the
 partition's does, since its setup at 0.909 ns is about 100 ps.
 

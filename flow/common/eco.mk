@@ -20,13 +20,11 @@ ECO_PARTITION_VIEWS = $(CURDIR)/$(PARTITION_ECO)/views
 ECO_SETTINGS = FIX_INPUT_DB=base_6_final.odb FIX_OUTPUT_DB=5_4_eco.odb \
   FIX_REPAIR_SETUP=1 FIX_SETUP_MARGIN=10 FIX_SETUP_SEQUENCE=vt_swap,sizeup,buffer
 
-# The touch-up after the round swaps hold buffers for plain ones on paths
-# within 20 ps of a setup miss. On the base top, the touch-up's worst setup
-# slack at SS was +7.4 ps, and the flat timing check then found a stream
-# input at -0.6 ps (sign-off: +9.6 ps). Flat timing counts the partitions'
-# registers, which the clock reaches later, into the mean register arrival
-# that the input budgets refer to, and so puts that reference 10 ps later.
-ECO_TOUCHUP_SETTINGS = TOUCHUP_SETUP_MARGIN=20
+# The touch-up after the round mends setup within 5 ps, as on the base. A
+# wider margin swaps hold buffers on paths that already meet timing, and
+# every swap reroutes wires beside untouched pins, which its two router
+# iterations may leave with violations.
+ECO_TOUCHUP_SETTINGS = TOUCHUP_SETUP_MARGIN=5
 
 # ============================================================================
 # Stage keys

@@ -56,6 +56,7 @@ top, release 1.2                failed        3c77c08  n/r     +43.7 ps    0    
 partition, release 1.2 build 2  signed off    c1cbe6e  n/r     +43.9 ps    0    +12.8 ps FF  0         0            release_1_2
 partition, ECO, 1.2 build 2     open          c1cbe6e  n/r     +15.9 ps    0    +12.8 ps FF  0         0            release_1_2
 top, release 1.2 build 2        signed off    c1cbe6e  22,667  +9.6 ps     0    +3.8 ps FF   0         0            release_1_2
+top, ECO, 1.2 build 2           open          c1cbe6e  n/r     +11.1 ps    0    +5.7 ps FF   0         0            release_1_2
 ==============================  ============  =======  ======  ==========  ===  ===========  ========  ===========  =========================
 
 The first clean rebuilds ran from a fresh checkout of commit 8f889a7, and
@@ -79,7 +80,9 @@ runs are the ``make signoff`` of commit 3c77c08, and the top's sign-off
 there failed on five slew pins. The release 1.2 build 2 runs laid out the
 RTL of commit c1cbe6e: the top was routed at e167f9e, touched up and
 finished at e45942e to b2dfd8c, and signed off with ``--record`` at
-b2dfd8c; the partitions' sign-off ran in the ``make signoff`` of e45942e. The tree
+b2dfd8c; the partitions' sign-off ran in the ``make signoff`` of e45942e.
+The top's ECO round of build 2 ran on that base at c910b0c to 1fc293c, at
+0.909 ns. The tree
 trials ran in scratch folders from release 1.0's placement. The setup of
 the tree trials is the
 flow's own at global routing. Cell counts are standard cells without taps

@@ -60,7 +60,10 @@ Flat timing failed and the others passed:
 
 The floorplan check passed every item at both levels. The flat timing
 miss is ``u_stream_in.skid_user[25]`` from ``s_axis_tuser[25]``, a stream
-input that still carries two hold buffers.
+input that still carries two hold buffers. Flat timing counts the
+partitions' registers into the mean clock arrival that the input budgets
+refer to, which puts that reference 10 ps later than in sign-off, where
+the path has +9.6 ps.
 
 The run before was the end of ``make signoff`` in a fresh checkout of
 commit a483d29 with an empty build/, after both levels' sign-off runs. All
@@ -85,8 +88,20 @@ The ECO revision has its own target, ``make signoff-own-eco``: scan shift
 on its netlists, flat timing at 0.909 ns, the SLVT share against 28%, and
 ``own-eco-changes`` (eco_changes.py), which counts the instances that each
 level's round added, resized, moved or removed against 3% of its base and
-fails if any macro moved. Its run on the ECO rounds of the clean rebuild
-(runs/eco_rounds.rst), after their sign-off runs, passed all four:
+fails if any macro moved. Its last run, on the ECO round of the second
+build of release 1.2 (commit 1fc293c, record "Release 1.2 build",
+section 7), after the ECO top's sign-off run, passed all four:
+
+.. code-block:: text
+
+   PASS  scan_flush gbdt_cluster  36 chains, 25205 scan flops, lengths 143 to 1936
+   PASS  flat_timing gbdt_cluster  setup WNS 1.4 ps, hold WNS 9.0 ps over 4 mode and corner runs
+   PASS  cell_counts  110766 placed cells over all levels (target 108000), 131731 routed, SLVT 5.21% partition, 3.68% top (at most 28%, eco)
+   PASS  eco_changes gbdt_partition  0 of 29333 base instances changed (0.00%, at most 3%): 0 added, 0 resized, 0 moved, 0 removed; macros moved 0
+   PASS  eco_changes gbdt_cluster  73 of 26420 base instances changed (0.28%, at most 3%): 56 added, 17 resized, 4 moved, 0 removed; macros moved 0
+
+Its run on the ECO rounds of the clean rebuild (runs/eco_rounds.rst),
+after their sign-off runs, passed all four:
 
 .. code-block:: text
 
@@ -313,8 +328,8 @@ The fault writers are in ``tests/cases`` (``scan_faults.py``,
 
 The following remain open:
 
-- ``make signoff-own`` fails on flat timing, for the top's one hold
-  endpoint at -0.7 ps (listed in signoff/pending).
+- ``make signoff-own`` fails on flat timing on the second build of
+  release 1.2, by 0.6 ps of setup at SS on a stream input (section 1).
 - The scan check simulates without delays, so it shows the chains are
   connected and enabled, not that shift meets hold. Shift timing is left to
   sign-off's shift mode and to the flat run.

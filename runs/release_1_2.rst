@@ -285,14 +285,149 @@ Flat timing fails:
 
 The failing path is ``s_axis_tuser[25]`` to
 ``u_stream_in.skid_user[25]``, through two HB4xp67 hold buffers (151 and
-104 ps at SS). Flat timing references the input to a clock network delay
-of 440.2 ps, where the top's own timing gave the path 7.4 ps. The touch-up
-stage aimed at 5 ps of setup, which left this input's hold buffers in
-place. A round with a larger setup margin was not run.
+104 ps at SS). The input budgets refer to the mean clock arrival of the
+registers. Flat timing counts the partitions' registers, which the clock
+reaches later, into that mean and puts it at 440.2 ps at SS; sign-off and
+the flow time the partitions by their views and put it at 430.1 ps, where
+sign-off gives the path +9.6 ps. The touch-up stage aimed at 5 ps of
+setup, which left this input's hold buffers in place. A round with a
+larger setup margin was not run on the base (section 7.1 tells why the
+ECO round keeps 5 ps).
 
-6.5 Not run
+6.5 Release bars
+----------------
+
+``signoff run --release`` ran on the base's two configurations of this
+build, in its checkout at commit c910b0c (whose changes after b2dfd8c are
+in the ECO round's settings and the documents only):
+
+.. code-block:: text
+
+   SIGNOFF PASS gbdt_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS gbdt_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The partition's ECO configuration was tried again with the same
+sign-off command (1.6d) and stays SIGNOFF OPEN on the frozen row:
+
+.. code-block:: text
+
+   SIGNOFF OPEN gbdt_partition_eco (not signed off): 28 passed; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults
+
+7 ECO round on the second build
+===============================
+
+7.1 Run
+-------
+
+The ECO revision was built again on the second build's base, in the same
+checkout, with the partition's ECO folder of that build (its round finds
+nothing to repair at 0.909 ns, so its database is the base's). ``make
+top-eco top-eco-views`` of commit c910b0c started the top's round. Its
+repair stage read the base at 0.909 ns with sign-off's extraction:
+
+.. code-block:: text
+
+   before  slow  setup WNS   -19.1 TNS    -108.4  hold WNS    9.9  slew   0 over, worst place5904/A 196.0
+   before  fast  setup WNS   217.0 TNS       0.0  hold WNS    3.8  slew   0 over, worst place5904/A 180.2
+   instances 26420: 56 added, 17 resized, 4 moved, 0 removed, 73 changed (0.28%)
+   nets to reroute: 148, clock nets among them: 0
+   after   slow  setup WNS    -1.9 TNS      -1.9  hold WNS   19.9  slew   0 over, worst place5898/A 186.5
+   after   fast  setup WNS   216.6 TNS       0.0  hold WNS    5.7  slew   0 over, worst place5898/A 161.4
+
+The setup misses were the stream inputs ``s_axis_tuser`` to
+``u_stream_in.skid_user``, mended by eight Vt swaps, and 32 buffers
+mended 39 slew misses. Hold repair then added 21 hold buffers. The last
+setup figure is ``u_partition0/scan_in[7]`` under the flow's constraints,
+which time the scan inputs in one cycle; sign-off's functional mode gives
+those paths two cycles (constraints, functional mode), where the path has
+over 900 ps to spare. The whole reroute ended with 0 violations after
+91 minutes, beside other runs.
+
+The touch-up stage that follows ran three times:
+
+- With the route_retry script of commit b2dfd8c it stopped on DRT-1231
+  at ``u_broadcast.gen_copy[0].copy_data[245]$_DFF_P_/SE``, a scan-enable
+  pin beside the one hold buffer that it swapped (on ``s_axis_tuser[30]``,
+  at +8.8 ps under a 20 ps margin). The retry read the pin from the Tcl
+  error, whose message is the code alone, so it never ran; commit 0ed98b0
+  reads the pin from the logger's output instead.
+- With that fix the retry destroyed the scan-enable net's wires and routed
+  again, but the net kept two M3 spacing violations against VSS (and four
+  unchecked areas) after the stage's two router iterations, and the stage
+  failed on them (FLW-0994).
+- Commit 1fc293c keeps the base's 5 ps margin in the round. The stage then
+  found only ``u_partition0/scan_in[7]`` (-3.4 ps under the flow's
+  constraints), which it cannot mend, and left the database unchanged.
+
+The last run and the finishing steps ran by hand with the recipe's command
+lines from the repair stage's database, since the recipe reruns the whole
+round. The round's key was written for the scripts of commit 1fc293c.
+
+7.2 Sign-off
+------------
+
+``signoff run signoff/gbdt_cluster_eco.toml --record`` ran on the result:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 150 s
+           setup/func/SS 0.011124 ns (at least 0), s_axis_tuser[30] to u_stream_in.skid_user[30]$_DFF_P_/D
+           hold/func/FF  0.005688 ns (at least 0), s_axis_tuser[21] to u_stream_in.issue_user[21]$_DFF_P_/D
+   PASS  frozen       6 of 6 items passed, 198 s
+   PASS  clocks       16 of 16 items passed, 555 s
+           slew/func/TT 48.898 ps (at most 60), u_doc_assembler.out_data[194]$_DFF_P_/CLK; 0 of 5960 pins over
+           port_skew/func/SS/clk 0.018301 ns (at most 0.04545); 0 of 659 port registers over
+   PASS  lvs          7 of 7 items passed, 932 s
+   PASS  drc          3 of 3 items passed, 1819 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail gbdt_partition: .../gbdt_partition_eco_s3/report.json says OPEN [open: listed at the block's level]
+   figures: ... cell_area_um2=3782.3 wire_length_um=2.4661e+05 power_mw=180.8
+            period_ns=0.909 setup_slack_ns=0.011124 hold_slack_ns=0.005688 ...
+   SIGNOFF OPEN gbdt_cluster_eco (not signed off): 28 passed; open: levels; not applicable: lock, antenna, rebuilt, faults, record
+
+Every check that judges the top itself passes at 0.909 ns. The levels
+check follows the ECO partition's verdict, which is open on the frozen
+'tool:' row only. The electrical worst pin is ``place5898/A`` at
+186.5 ps at SS.
+
+7.3 Hand-off and views
+----------------------
+
+``make handoff-sdc handoff-sdc-selftest`` wrote the hand-off SDC of both
+modes for all four view folders; each, read back alone, gives the same
+slack on every port (332 at the partition, 528 at the top), and the
+altered copy of the self-test was refused.
+
+``make views-check`` fails on the top's views:
+
+.. code-block:: text
+
+   view                   ports  largest difference, view less database (ps)
+   gbdt_partition_ss        331  setup    +1.95 (bcast_data[9])  hold    -1.33 (bcast_data[9])  PASS
+   gbdt_partition_tt        331  setup    +1.86 (bcast_data[9])  hold    -1.52 (bcast_data[9])  PASS
+   gbdt_partition_ff        331  setup    +1.77 (bcast_data[9])  hold    -1.40 (bcast_data[9])  PASS
+   gbdt_cluster_ss          527  setup    +9.52 (apb_paddr[5])   hold    -8.13 (apb_paddr[5])   FAIL
+   gbdt_cluster_tt          527  setup   +10.73 (apb_paddr[5])   hold    -9.37 (apb_paddr[5])   FAIL
+   gbdt_cluster_ff          527  setup   +12.85 (apb_paddr[5])   hold   -11.16 (apb_paddr[5])   FAIL
+   gbdt_partition_eco_*     331  as gbdt_partition                                               PASS
+   gbdt_cluster_eco_ss      527  setup    +9.15 (apb_paddr[2])   hold    -7.88 (apb_paddr[2])   FAIL
+   gbdt_cluster_eco_tt      527  setup    +9.78 (apb_paddr[2])   hold    -8.55 (apb_paddr[2])   FAIL
+   gbdt_cluster_eco_ff      527  setup   +10.87 (apb_paddr[5])   hold    -9.53 (apb_paddr[2])   FAIL
+
+The bound is 3 ps. The top's views give the APB inputs up to 13 ps more
+setup slack and up to 11 ps less hold slack than the routed database
+does, and the stream inputs about 4 ps more setup and 3 ps less hold
+slack. The hold errors are on the safe side; the setup errors are not,
+but lie on ports with over 500 ps (stream) and 5.5 ns (APB) of setup
+slack. The cause was not looked for. ``make views-check-selftest`` passes
+(the check refused ``result_last`` made 20 ps late).
+
+7.4 Not run
 -----------
 
-The top's ECO round and its sign-off, the ECO revision's own checks,
-``make views-check``, the hand-off SDCs, ``signoff run --release`` and
-``make hold-report`` were not run on this build.
+``make hold-report`` was not run on this build, and no ``make signoff``
+ran as a whole on it: the base's stages before the touch-up come from
+``make top-route`` at e167f9e, and the ECO round's touch-up and finishing
+steps ran by hand (section 7.1). The base's touch-up stage was built with
+the scripts of commit b2dfd8c; commit 0ed98b0 changed them where the
+router loses an access point, which did not happen on the base.

@@ -65,23 +65,36 @@ routes only the nets that it touches. The repair stage still serves the
 partition and the ECO rounds.
 
 Both levels of the base revision are **signed off** at 1.067 GHz by the
-sign-off command, and the project's own flat timing check fails on the
-top by 0.6 ps (below):
+sign-off command, and pass its release bars. The ECO revision at
+1.100 GHz passes every check of the sign-off command that judges the top
+itself, and stays open, as in releases 1.0 and 1.1, on the partition's
+frozen 'tool:' row, which the top's levels check follows. The project's
+own flat timing check fails on the base top by 0.6 ps, and the views
+check fails on the top's Liberty views (below):
 
 - Top `gbdt_cluster`: **SIGNOFF PASS** (all 28 checks that apply), setup
   +9.6 ps at SS, hold +3.8 ps at FF, 177.3 mW, clock slew at most 52.0 ps
   at TT and slew at most 196 ps at SS. `signoff run --record` ran on the
   build of commit b2dfd8c described below, and runs/signoff.csv holds its
-  figures from this commit on.
+  figures from this commit on. `signoff run --release` on the same build
+  (checkout at commit c910b0c) gives SIGNOFF PASS (29 checks).
 - Partition `gbdt_partition`: **SIGNOFF PASS**, setup +43.9 ps at SS,
   hold +12.8 ps at FF, 38.4 mW, within the recorded figures. Its inputs are
   those of release 1.1's flow, and its build folder is a copy of a clean
   `make partition-final partition-views` at 9802b5c; `make signoff` found
-  every stage current. The run ran at commit e45942e.
+  every stage current. The run ran at commit e45942e. `signoff run
+  --release` (checkout at commit c910b0c) gives SIGNOFF PASS.
 - Partition `gbdt_partition_eco`: its ECO round at 0.909 ns finds nothing
   to repair (setup +15.9 ps, hold +12.8 ps at sign-off), so it stays
-  SIGNOFF OPEN on the frozen 'tool:' row only. The row was tried again
-  with this build (signoff 1.6d) and gives the same.
+  SIGNOFF OPEN on the frozen 'tool:' row only. The row was tried twice
+  again with this build (signoff 1.6d) and gives the same.
+- Top `gbdt_cluster_eco` at 0.909 ns: **SIGNOFF OPEN** on the levels
+  check only, which follows the ECO partition's open verdict; the other
+  28 checks pass, DRC, LVS, equivalence, the frozen check and gate-level
+  simulation among them. Setup +11.1 ps at SS, hold +5.7 ps at FF,
+  180.8 mW, clock slew at most 48.9 ps at TT. `signoff run --record` ran
+  on the ECO round of this build (checkout at commit 1fc293c), and
+  runs/signoff.csv holds its figures.
 
 The top was built as follows (record "Release 1.2 build", section 6).
 `make top-route` at commit e167f9e, in a fresh clone with an empty HOME
@@ -95,6 +108,23 @@ resized one repeater, and left no pin over. `make top-final top-views`
 then finished the top, and the top's sign-off ran alone. The committed
 stage runs both rounds in one session; that was not repeated.
 
+The ECO revision was built on this base in the same checkout (record
+"Release 1.2 build", section 7). The partition's ECO folder is that of
+the `make signoff` above. `make top-eco` at commit c910b0c ran the top's
+round: at 0.909 ns it found setup 19.1 ps short at SS on the stream
+inputs, swapped eight cells' Vt, added 32 buffers for slew and 21 hold
+buffers (73 of 26,420 instances changed, 0.28%), and rerouted every
+signal net in 91 minutes with 0 violations. Its touch-up stage then
+stopped twice: on DRT-1231 at a scan-enable pin, because the router
+retry never read the pin (mended in commit 0ed98b0), and then on two
+spacing violations that its two router iterations left on that net,
+rerouted after a wider setup margin had swapped one hold buffer. From
+commit 1fc293c the round keeps the base's 5 ps margin; the touch-up then
+found nothing to mend, and it and the finishing steps ran by hand with
+the recipe's command lines on the repair stage's database. The views,
+the ECO top's sign-off, `make signoff-own-eco`, the hand-off SDCs and
+`make views-check` ran in the same checkout.
+
 The own checks of the base ran on this build. `own-xcheck`,
 `own-reset-window`, `own-isolation` (both levels), `own-counts` (110,766
 placed cells, SLVT 3.6% at the top), `own-floorplan` and `own-scan` (36
@@ -103,20 +133,41 @@ reads setup -0.6 ps at SS on `s_axis_tuser[25]` to
 `u_stream_in.skid_user[25]`, a stream input that still carries two hold
 buffers, with hold +3.8 ps at FF.
 
+The ECO revision's own checks pass (`make signoff-own-eco`): the scan
+flush (36 chains), flat timing at 0.909 ns (setup +1.4 ps at SS, hold
++9.0 ps at FF), the counts (SLVT 5.21% in the partition and 3.68% at the
+top, at most 28%) and the change count (0 of 29,333 partition instances,
+73 of 26,420 top instances, no macro moved).
+
+`make handoff-sdc handoff-sdc-selftest` passes for all four view folders.
+`make views-check` **fails** on the top's views of both revisions: they
+give the APB inputs up to 12.9 ps more setup slack and up to 11.2 ps less
+hold slack than the routed database, and the stream inputs about 4 ps
+more setup slack, against a bound of 3 ps. The partition's views are
+within 2 ps. `make views-check-selftest` passes.
+
 Open on release 1.2:
 
-- The ECO revision was not built again on this base: the top's ECO round
-  (whose whole reroute takes over an hour), its sign-off, the ECO
-  revision's own checks, `make views-check`, the hand-off SDCs and
-  `signoff run --release` were not run. The last signed-off ECO top is
-  release 1.1's, on the RTL of commit 2bff161. So the ECO rounds of the
-  repairs are open.
-- The own flat timing check fails by 0.6 ps of setup at SS on a stream
-  input (above). Flat timing puts that input's reference clock about 10 ps
-  later than the top's own timing does, and the touch-up stage aimed at
-  5 ps. A further touch-up round with a larger setup margin would put
-  plain buffers in place of the remaining hold buffers on those inputs
-  (about 90 ps of hold to spare at FF). It was not run.
+- No `make signoff` ran as a whole on this build. The top's stages up to
+  routing come from `make top-route` at e167f9e, its touch-up stage was
+  run again from a saved round, the top's sign-off and the ECO round's
+  last steps ran by hand, and `make hold-report` was not run. The top's
+  touch-up stage was built with the scripts of commit b2dfd8c; commit
+  0ed98b0 changed them only where the router loses an access point,
+  which did not happen on the base, but make would build the stage again.
+- The ECO revision is SIGNOFF OPEN at both levels on the partition's
+  frozen 'tool:' row, as in releases 1.0 and 1.1.
+- The own flat timing check fails on the base by 0.6 ps of setup at SS on
+  a stream input (above). The input budgets refer to the registers' mean
+  clock arrival; flat timing counts the partitions' registers into that
+  mean and puts it 10 ps later (440.2 against 430.1 ps at SS) than
+  sign-off and the flow, which time the partitions by their views. The
+  touch-up stage aimed at 5 ps. A wider margin would put plain buffers
+  in place of the remaining hold buffers on those inputs (about 90 ps of
+  hold to spare at FF), but on the ECO round it led to the router stop
+  described above, and it was not run on the base.
+- `make views-check` fails on the top's views (above). The cause was not
+  looked for.
 - The top's setup margin is thin: +9.6 ps at SS in sign-off, on stream
   inputs that still carry hold buffers. The registers' skew reads 64.7 ps at SS and
   37.6 ps at FF after routing, over the targets of 49 and 35 ps

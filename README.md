@@ -22,7 +22,7 @@ west end, the ID FIFO register file at the east end, the monitor keep-out
 Release 1.2 is the current state of this block. It lays out the RTL
 repairs of commits 2229c77 and c1cbe6e to the top level's reset and idle
 handling, on release 1.1's partition (record "Release 1.2 build",
-section 6):
+sections 6 and 7):
 
 - A table beat taken before a core reset was lost. The input registers now
   keep held table beats across a core reset and execute them after it, and

@@ -298,8 +298,10 @@ ECO round keeps 5 ps).
 ----------------
 
 ``signoff run --release`` ran on the base's two configurations of this
-build, in its checkout at commit c910b0c (whose changes after b2dfd8c are
-in the ECO round's settings and the documents only):
+build, in its checkout at commit c910b0c, whose changes after b2dfd8c are
+in the ECO round's settings and the documents only. The checkout moved to
+0ed98b0 during the partition's run; that commit changed two flow scripts
+that sign-off does not read.
 
 .. code-block:: text
 

@@ -83,7 +83,9 @@ check fails on the top's Liberty views (below):
   those of release 1.1's flow, and its build folder is a copy of a clean
   `make partition-final partition-views` at 9802b5c; `make signoff` found
   every stage current. The run ran at commit e45942e. `signoff run
-  --release` (checkout at commit c910b0c) gives SIGNOFF PASS.
+  --release` gives SIGNOFF PASS (checkout at commit c910b0c, moved to
+  0ed98b0 during the run, which changed two flow scripts that sign-off
+  does not read).
 - Partition `gbdt_partition_eco`: its ECO round at 0.909 ns finds nothing
   to repair (setup +15.9 ps, hold +12.8 ps at sign-off), so it stays
   SIGNOFF OPEN on the frozen 'tool:' row only. The row was tried twice

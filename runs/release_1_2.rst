@@ -424,11 +424,26 @@ but lie on ports with over 500 ps (stream) and 5.5 ns (APB) of setup
 slack. The cause was not looked for. ``make views-check-selftest`` passes
 (the check refused ``result_last`` made 20 ps late).
 
-7.4 Not run
+7.4 Hold buffers
+----------------
+
+The commands of ``make hold-report`` ran by hand on the base (the target
+would have built the top's touch-up stage again, see 7.5):
+
+.. code-block:: text
+
+   gbdt_cluster 6_final.odb, 6_final.spef, corner slow
+   hold buffers 2217 (HB4xp67_ASAP7_75t_R 2166, BUFx2_ASAP7_75t_R 51)
+   clk registers                         5811   402.8  429.9  467.5  64.7   338.1  362.9  394.7  56.7
+   gbdt_partition 6_final.odb, 6_final.spef, corner slow
+   hold buffers 3580 (HB4xp67_ASAP7_75t_R 3187, BUFx2_ASAP7_75t_R 393)
+
+Release 1.1 had 2,287 at the top and 3,580 in the partition.
+
+7.5 Not run
 -----------
 
-``make hold-report`` was not run on this build, and no ``make signoff``
-ran as a whole on it: the base's stages before the touch-up come from
+No ``make signoff`` ran as a whole on this build: the base's stages before the touch-up come from
 ``make top-route`` at e167f9e, and the ECO round's touch-up and finishing
 steps ran by hand (section 7.1). The base's touch-up stage was built with
 the scripts of commit b2dfd8c; commit 0ed98b0 changed them where the

@@ -152,8 +152,9 @@ Open on release 1.2:
 
 - No `make signoff` ran as a whole on this build. The top's stages up to
   routing come from `make top-route` at e167f9e, its touch-up stage was
-  run again from a saved round, the top's sign-off and the ECO round's
-  last steps ran by hand, and `make hold-report` was not run. The top's
+  run again from a saved round, and the top's sign-off, the ECO round's
+  last steps and the commands of `make hold-report` (2,217 hold buffers at
+  the top, 3,580 in the partition) ran by hand. The top's
   touch-up stage was built with the scripts of commit b2dfd8c; commit
   0ed98b0 changed them only where the router loses an access point,
   which did not happen on the base, but make would build the stage again.

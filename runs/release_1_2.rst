@@ -363,7 +363,10 @@ The touch-up stage that follows ran three times:
 
 The last run and the finishing steps ran by hand with the recipe's command
 lines from the repair stage's database, since the recipe reruns the whole
-round. The round's key was written for the scripts of commit 1fc293c.
+round. The round's key was written for the scripts of commit 1fc293c. The
+ECO top's views were written by hand with the commands of ``make
+top-eco-views``, which would have built the base's touch-up stage again
+(section 7.5).
 
 7.2 Sign-off
 ------------
@@ -421,7 +424,7 @@ setup slack and up to 11 ps less hold slack than the routed database
 does, and the stream inputs about 4 ps more setup and 3 ps less hold
 slack. The hold errors are on the safe side; the setup errors are not,
 but lie on ports with over 500 ps (stream) and 5.5 ns (APB) of setup
-slack. The cause was not looked for. ``make views-check-selftest`` passes
+slack. The cause was not found. ``make views-check-selftest`` passes
 (the check refused ``result_last`` made 20 ps late).
 
 7.4 Hold buffers

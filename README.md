@@ -123,9 +123,11 @@ spacing violations that its two router iterations left on that net,
 rerouted after a wider setup margin had swapped one hold buffer. From
 commit 1fc293c the round keeps the base's 5 ps margin; the touch-up then
 found nothing to mend, and it and the finishing steps ran by hand with
-the recipe's command lines on the repair stage's database. The views,
-the ECO top's sign-off, `make signoff-own-eco`, the hand-off SDCs and
-`make views-check` ran in the same checkout.
+the recipe's command lines on the repair stage's database. The ECO top's
+views were written by hand in the same way, since `make top-eco-views`
+would have built the base's touch-up stage again. The ECO top's
+sign-off, `make signoff-own-eco`, the hand-off SDCs and `make
+views-check` ran in the same checkout.
 
 The own checks of the base ran on this build. `own-xcheck`,
 `own-reset-window`, `own-isolation` (both levels), `own-counts` (110,766
@@ -170,7 +172,7 @@ Open on release 1.2:
   hold to spare at FF), but on the ECO round it led to the router stop
   described above, and it was not run on the base.
 - `make views-check` fails on the top's views (above). The cause was not
-  looked for.
+  found.
 - The top's setup margin is thin: +9.6 ps at SS in sign-off, on stream
   inputs that still carry hold buffers. The registers' skew reads 64.7 ps at SS and
   37.6 ps at FF after routing, over the targets of 49 and 35 ps

@@ -35,9 +35,8 @@ module core_reset #(
 
   // Two plain flops put both edges of every core reset on a clock edge, so
   // a late rst_n can never reset half of an SRAM write. The stream ports stop
-  // at the first of them. A beat offered at that edge is still taken,
-  // although s_axis_tready has already fallen: a table beat is executed and
-  // a document beat is dropped with the other documents in flight.
+  // at the first of them. A beat that the ports take at that edge met a low
+  // ready or valid, so stream_in and stream_out void it in the next cycle.
   // The core reset then waits DRAIN_CYCLES more, so that a table beat issued
   // before the ports stopped reaches its table before the path behind it is
   // reset. The ports stay stopped until the whole chain is clear, so that a

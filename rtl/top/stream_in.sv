@@ -47,6 +47,9 @@ module stream_in
   logic         running;
   logic         keep_main;
   logic         keep_skid;
+  logic         accepted;
+  logic         drop_newest;
+  logic         document_beat_taken;
 
   logic         main_valid;
   logic         main_load;
@@ -89,8 +92,9 @@ module stream_in
   assign running       = rst_n & port_enable;
   assign accept        = s_axis_tvalid & ready & port_enable;
   assign s_axis_tready = ready & async_rst_n;
-  assign keep_main     = main_valid & main_dest;
-  assign keep_skid     = skid_valid & skid_dest;
+  assign drop_newest   = accepted & !port_enable;
+  assign keep_main     = main_valid & main_dest & !(drop_newest & !skid_valid);
+  assign keep_skid     = skid_valid & skid_dest & !drop_newest;
   assign main_load     = running ? (!main_valid | pop) : !keep_main;
   assign skid_next     = main_load ? 1'b0 : (skid_valid | accept);
 
@@ -123,20 +127,25 @@ module stream_in
   end
 
   // A core reset drops the document beats held here and keeps the table
-  // beats, in their order, since their handshakes have completed.
+  // beats, in their order, since their handshakes have completed. The beat
+  // taken at the edge at which the reset chain first samples rst_n low met
+  // s_axis_tready low, so it is the newest entry and is dropped as well.
   always_ff @(posedge clk) begin
     if (table_clear) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
       ready      <= 1'b0;
+      accepted   <= 1'b0;
     end else if (!running) begin
       main_valid <= keep_main | keep_skid;
       skid_valid <= keep_main & keep_skid;
       ready      <= 1'b0;
+      accepted   <= 1'b0;
     end else begin
       main_valid <= main_load ? (skid_valid | accept) : 1'b1;
       skid_valid <= skid_next;
       ready      <= config_valid & !skid_next;
+      accepted   <= accept;
     end
   end
 
@@ -239,19 +248,21 @@ module stream_in
   // Events for the counters and the idle timeout
   // ==========================================================================
 
+  assign document_beat_seen = document_beat_taken & port_enable;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      document_beat_seen <= 1'b0;
-      input_idle         <= 1'b0;
-      document_accepted  <= 1'b0;
-      document_malformed <= 1'b0;
-      table_dropped      <= 1'b0;
+      document_beat_taken <= 1'b0;
+      input_idle          <= 1'b0;
+      document_accepted   <= 1'b0;
+      document_malformed  <= 1'b0;
+      table_dropped       <= 1'b0;
     end else begin
-      document_beat_seen <= accept & !s_axis_tdest;
-      input_idle         <= ready & port_enable & !s_axis_tvalid;
-      document_accepted  <= issue_valid & !main_dest & last_beat;
-      document_malformed <= abort_document | short_document;
-      table_dropped      <= drop_table;
+      document_beat_taken <= accept & !s_axis_tdest;
+      input_idle          <= ready & port_enable & !s_axis_tvalid;
+      document_accepted   <= issue_valid & !main_dest & last_beat;
+      document_malformed  <= abort_document | short_document;
+      table_dropped       <= drop_table;
     end
   end
 

@@ -23,6 +23,7 @@ module stream_out (
   logic        out_load;
   logic        out_clk;
   logic        transfer;
+  logic        transferred;
   logic        skid_valid;
   logic        skid_load;
   logic        skid_clk;
@@ -36,11 +37,15 @@ module stream_out (
   assign m_axis_tvalid = out_valid & async_rst_n;
   assign m_axis_tlast  = 1'b1;
 
+  // A score taken at the edge at which the reset chain first samples rst_n
+  // low met m_axis_tvalid low, so it is not reported as taken.
+  assign output_taken = transferred & port_enable;
+
   always_ff @(posedge clk) begin
     if (!rst_n || !port_enable) begin
       out_valid    <= 1'b0;
       skid_valid   <= 1'b0;
-      output_taken <= 1'b0;
+      transferred  <= 1'b0;
     end else begin
       if (out_load) begin
         out_valid  <= skid_valid | push;
@@ -48,7 +53,7 @@ module stream_out (
       end else begin
         skid_valid <= skid_valid | push;
       end
-      output_taken <= transfer;
+      transferred  <= transfer;
     end
   end
 

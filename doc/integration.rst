@@ -110,15 +110,18 @@ time them as asynchronous inputs, bounded to one period of their clock and
 without a hold check. ``s_axis_tready`` and ``m_axis_tvalid`` fall in the
 cycle in which ``rst_n`` is asserted, through the synchronizer's
 asynchronous clear, and ``apb_pready`` does the same for ``presetn``. When
-``rst_n`` falls close to a ``clk`` edge, the source can still see a document
-beat taken that the reset drops. This does no harm, because a core reset
-drops the documents in flight anyway. A table beat that the source saw
-taken is always executed, after the reset if it was still waiting for the
-drain, unless ``presetn`` was low together with ``rst_n``. A table beat
-offered at the first ``clk`` edge after ``rst_n`` falls is taken and
-executed as well, although the source saw ``s_axis_tready`` fall. If the
-source sends it again, it writes the same word again, which does no harm,
-and a beat with a code 5 to 15 is then counted twice in ``TABLE_DROPPED``.
+``rst_n`` falls more than a setup time before a ``clk`` edge, a beat offered
+at that edge is not taken, and a table beat that the source saw taken is
+always executed, after the reset if it was still waiting for the drain,
+unless ``presetn`` was low together with ``rst_n``. When ``rst_n`` falls
+within the setup and hold window of a ``clk`` edge, the source and the
+cluster can disagree over the beat offered at that edge. A document beat
+is dropped with the other documents in flight either way. A table beat can
+be lost although the source saw it taken, or executed although the source
+saw it refused, in which case the source sends it again and it is written
+twice, which leaves the word right, or counted twice in ``TABLE_DROPPED``
+for a code 5 to 15. To avoid this, a source that resets the cluster
+should not offer a table beat in the cycle in which it lowers ``rst_n``.
 The source should restart at a document boundary after a core reset, since
 the rest of a cut document ends as a malformed document.
 

@@ -214,10 +214,11 @@ A core reset loses no table beat whose handshake has completed. A beat on
 its way to a table is written before the reset reaches the write path, and
 the beats still held for the drain are kept, in order, and executed once
 the core has left reset. A held border set select therefore applies after
-the reset. When ``s_axis_tready`` was high before ``rst_n`` fell, a table
-beat offered at the first ``clk`` edge after the fall is taken as well,
-although ``s_axis_tready`` is already low, and is executed in the same way.
-The held table beats are dropped instead when ``rst_n`` and ``presetn`` are
+the reset. A beat offered at the first ``clk`` edge after ``rst_n`` falls
+meets ``s_axis_tready`` low and is not taken, so the source keeps it and
+offers it again once ``s_axis_tready`` rises. Only a fall of ``rst_n``
+within the setup and hold window of that edge can leave the source and the
+block in disagreement over one beat. The held table beats are dropped instead when ``rst_n`` and ``presetn`` are
 low together, and can be dropped when one of them rises less than two
 ``clk`` cycles before the other falls.
 

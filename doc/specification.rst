@@ -414,9 +414,12 @@ cycle in which ``rst_n`` is asserted. That gate can change within a cycle.
 This is the accepted cost of an asynchronous reset at a port. The
 constraints bound the path from ``rst_n`` to these outputs to one ``clk``
 period without a hold check, with the reason written beside the bound. The
-input register takes beats on its registered ready and the first delay
-flop, so a beat offered at the first ``clk`` edge after ``rst_n`` falls is
-still taken, although ``s_axis_tready`` is already low.
+input register takes beats on its registered ready and the AND of the delay
+chain, which still reads 1 at the first ``clk`` edge after ``rst_n`` falls.
+A beat taken at that edge met ``s_axis_tready`` low, so stream_in drops it,
+as the newest entry of the input register and skid register, in the next
+cycle, and stream_out does not count a score taken at that edge, since
+``m_axis_tvalid`` was low.
 
 A core reset alone has the following effect:
 

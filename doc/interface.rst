@@ -228,10 +228,17 @@ only then raises ``s_axis_tready``. While ``presetn`` is high,
 ``s_axis_tready`` rises at most eight ``pclk`` cycles after ``rst_n`` rises.
 If ``presetn`` is low when the stretched reset ends, the reload, and with it
 ``s_axis_tready``, waits until ``presetn`` has risen, and ``s_axis_tready``
-then rises at most seven ``pclk`` cycles after ``presetn`` rises. A beat
-presented in the first cycle after ``rst_n`` rises is held by the source and
-accepted once ``s_axis_tready`` rises. The APB port keeps working during a
-core reset (section 7.3).
+then rises at most seven ``pclk`` cycles after ``presetn`` rises. The
+exception is a reload started at one of the last two ``pclk`` edges before
+``presetn`` fell or at one of the two after it, as when the resets come a
+few ``pclk`` cycles after an earlier reset ended. Its request is kept until
+the third ``pclk`` edge after it was started or after ``presetn`` fell,
+whichever is earlier. If the stretched reset has ended by the first ``clk``
+edge after that, the reload is served once the core reset ends, and
+``s_axis_tready`` rises during the APB reset. A beat presented in the first
+cycle after ``rst_n`` rises is held by the source and accepted once
+``s_axis_tready`` rises. The APB port keeps working during a core reset
+(section 7.3).
 
 6.2 APB reset
 -------------
@@ -241,11 +248,14 @@ The APB reset returns IDLE_TIMEOUT to its reset value and leaves the core
 counters alone, since they live in the core. Once ``presetn`` rises, the
 reset values are sent to the core's copy of the configuration. A write of
 IDLE_TIMEOUT cut off by the reset can still reach the core's copy, which
-keeps that value until this reload. An access started in the first ``pclk``
-cycle after ``presetn`` rises waits until the register block has left reset
-and, for a core access, until the reload, and then completes normally.
-Scoring carries on during an APB reset, except after a core reset that ends
-within it (section 6.1).
+keeps that value until this reload. A reload served during the APB reset
+(section 6.1) gives the core's copy the IDLE_TIMEOUT held before the reset,
+which it also keeps until this reload. An access started in the first
+``pclk`` cycle after ``presetn`` rises waits until the register block has
+left reset and, for a core access, until the reload, and then completes
+normally. Scoring carries on during an APB reset. After a core reset that
+ends within it, scoring waits for this reload, except in the case given in
+section 6.1.
 
 7 Registers
 ===========
@@ -310,6 +320,13 @@ asserted closer to completion may let the access complete normally, and the
 value stays consistent because every core reset reloads the committed
 configuration. An access crossed by a core reset completes either normally
 or with ``apb_pslverr`` = 1 and reads 0, never with a mix of the two.
+
+An access started before the register block has left an APB reset, at the
+fourth ``pclk`` edge after ``presetn`` rises, is decided after the reload
+that follows it (section 6.2) if ``rst_n`` has risen by the third ``pclk``
+edge after ``presetn`` rises, so a core reset that has ended by then lets it
+complete normally. Neither the rule for an access started during a core
+reset nor the four-cycle rule above applies to such an access.
 
 A core access started after ``rst_n`` rises and before STATUS[0] falls
 either completes with ``apb_pslverr`` = 1 or waits for the reload and

@@ -455,7 +455,14 @@ cones that each see a level falling at any moment could take one decision
 on both sides of an edge. The cdc takes an access's decision two
 ``pclk`` edges before the access completes, so a core reset fails an access
 when it is asserted at least four ``pclk`` cycles before the access would
-otherwise complete.
+otherwise complete. An access started before the register block has left an
+APB reset, at the fourth ``pclk`` edge after ``presetn`` rises, is the
+exception. It reaches the cdc at the eighth edge, and the cdc starts the
+reload at the sixth edge or at the first later edge at which its delayed
+core reset reads high. The access is therefore decided after the reload that
+follows the APB reset (section 4.3) if ``rst_n`` has risen by the third
+``pclk`` edge after ``presetn`` rises, so a core reset that has ended by
+then lets it complete normally, even one asserted while the access was held.
 
 The core side answers each request once and holds its acknowledge until
 it sees the request fall. Its copy of the request is cleared only at
@@ -492,15 +499,25 @@ the core sees it.
 
 An APB reset alone returns apb_regs to its reset values, and once
 ``presetn`` is released the reset values are sent to the core copies.
-Scoring continues throughout, except after a core reset that ends within
-the APB reset, whose reload waits for ``presetn`` to rise. A crossing
-request in flight when ``presetn`` is asserted is abandoned and changes no
-counter. A write of ``IDLE_TIMEOUT`` whose handshake with the core had
-begun can still reach the core copy, which keeps that value until the
-reload after ``presetn`` rises. An access that starts in the first ``pclk``
-cycle after ``presetn`` rises waits until the delay flops release the
-registers and, for a core access, until that reload, and then completes
-normally with 16 wait states.
+Scoring continues throughout. After a core reset that ends within the APB
+reset, the reload waits for ``presetn`` to rise, unless the cdc raised its
+request at one of the last two ``pclk`` edges before ``presetn`` fell or at
+one of the two after. The cdc can start a reload after the fall because its
+side runs on for two edges and can still see the end of an earlier core
+reset in its delayed copy. It keeps the request until the third ``pclk``
+edge after raising it or after ``presetn`` fell, whichever is earlier. The
+core clears its copy of the request and its acknowledge while both resets
+are asserted, as at power-up, and serves the request if its stretched reset
+has ended by the first ``clk`` edge after that, so ``s_axis_tready`` then
+rises during the APB reset. The core then uses the ``IDLE_TIMEOUT`` that
+apb_regs held before the APB reset until the reload after ``presetn``
+rises. A crossing request in flight when ``presetn`` is asserted is
+abandoned and changes no counter. A write of ``IDLE_TIMEOUT`` whose
+handshake with the core had begun can still reach the core copy, which
+keeps that value until the reload after ``presetn`` rises. An access that
+starts in the first ``pclk`` cycle after ``presetn`` rises waits until the
+delay flops release the registers and, for a core access, until that
+reload, and then completes normally with 16 wait states.
 
 4.4 Modes
 ---------

@@ -465,8 +465,9 @@ follows the APB reset (section 4.3) if ``rst_n`` has risen by the third
 then lets it complete normally, even one asserted while the access was held.
 
 The core side answers each request once and holds its acknowledge until
-it sees the request fall. Its copy of the request is cleared only at
-power-up, and a core reset clears neither that copy nor the acknowledge.
+it sees the request fall. Its copy of the request is cleared only while
+both resets are asserted together, as at power-up, and a core reset alone
+clears neither that copy nor the acknowledge.
 A request that the core answered just before a short core reset is
 therefore not answered again after it, while the ``pclk`` side may still
 be taking the first answer. A request raised during a core reset is

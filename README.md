@@ -37,7 +37,8 @@ sections 6 and 7):
   then answered the still-raised request a second time while the `pclk`
   side sampled the first answer. The core side now answers each request
   once and holds its acknowledge through a core reset until it sees the
-  request fall, and its copy of the request is cleared only at power-up.
+  request fall, and its copy of the request is cleared only while both
+  resets are asserted, as at power-up.
 - An APB reset caused slave errors, and a short core reset a stale STATUS.
   The `pclk` copy of configuration-valid is now cleared by the core reset.
 - The cluster's own input stall counted towards IDLE_TIMEOUT and split

@@ -90,7 +90,8 @@ proc ui_time {seconds} {
 # The delay calculator puts the input driving cell on the wire from the port
 # to its loads, so a path from a port is timed from its first load. This
 # leaves out the wire from the port to that load, which is short where the
-# input is buffered beside its pin.
+# input is buffered beside its pin. Where it is long, VIEWS_PORT_NETS adds
+# it, as below.
 proc load_arrival {path_end port} {
   set points [get_property $path_end points]
   set index [lsearch -exact [lmap point $points {get_full_name [get_property $point pin]}] $port]
@@ -103,6 +104,48 @@ proc load_arrival {path_end port} {
 proc end_arrival {path_end} {
   return [get_property [lindex [get_property $path_end points] end] arrival]
 }
+
+# The level above drives an input into the view's pin capacitance, which is
+# the whole net's, as one lump. The database drives the routed net, whose
+# resistance delays the first load further (8 to 13 ps on the top's APB
+# inputs, buffered 81 um from their pins). Paths are therefore timed from the
+# port's arrival plus the driving cell's delay under a lumped load, so that
+# the arc keeps the wire. Only that delay is taken from the lumped pass,
+# because the clock tree's delays change there too, and with them every input
+# delay that names a -reference_pin.
+proc lumped_drive_delays {ports} {
+  set delays {}
+  set_delay_calculator lumped_cap
+  foreach port $ports {
+    foreach data_rf {rise fall} {
+      foreach min_max {max min} {
+        set path_ends [find_timing_paths -${data_rf}_from [get_ports $port] -path_delay $min_max \
+          -group_path_count 1 -endpoint_path_count 1]
+        foreach path_end $path_ends {
+          set port_arrival [get_property [lindex [get_property $path_end points] 0] arrival]
+          dict set delays "$port $data_rf $min_max" \
+            [expr {[load_arrival $path_end $port] - $port_arrival}]
+        }
+      }
+    }
+  }
+  set_delay_calculator dmp_ceff_elmore
+  return $delays
+}
+
+proc start_arrival {path_end port data_rf min_max drive_delays} {
+  if {![llength $drive_delays]} {
+    return [load_arrival $path_end $port]
+  }
+  set key "$port $data_rf $min_max"
+  if {![dict exists $drive_delays $key]} {
+    utl::error FLW 988 "no lumped driving cell delay for $port $data_rf $min_max"
+  }
+  set port_arrival [get_property [lindex [get_property $path_end points] 0] arrival]
+  return [expr {$port_arrival + [dict get $drive_delays $key]}]
+}
+
+set port_nets [expr {[info exists ::env(VIEWS_PORT_NETS)] && $::env(VIEWS_PORT_NETS)}]
 
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -130,6 +173,11 @@ foreach clock [dict keys $clock_ports] {
 # Setup and hold from each input, with derates, since the level above does
 # not derate a check. The driving cell is left out, because the level above
 # adds its own.
+set drive_delays {}
+if {$port_nets} {
+  set drive_delays [lumped_drive_delays $data_inputs]
+}
+
 set checks {}
 set unclocked {}
 set feedthroughs {}
@@ -144,7 +192,8 @@ foreach port $data_inputs {
           dict set feedthroughs "$port $end_pin" 1
           continue
         }
-        set data_delay [expr {[end_arrival $path_end] - [load_arrival $path_end $port]}]
+        set data_delay [expr {[end_arrival $path_end] - \
+          [start_arrival $path_end $port $data_rf $min_max $drive_delays]}]
         set edge [$path_end target_clk_edge]
         if {$edge eq "NULL" || $edge eq ""} {
           set role [expr {$min_max eq "max" ? "setup" : "hold"}]
@@ -204,6 +253,11 @@ unset_timing_derate
 set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
 puts $arcs "loads $loads"
 
+set drive_delays {}
+if {$port_nets && [dict size $feedthroughs]} {
+  set drive_delays [lumped_drive_delays [lsort -unique [lmap pair [dict keys $feedthroughs] {lindex $pair 0}]]]
+}
+
 set edge_times {}
 foreach clock [dict keys $clock_ports] {
   lassign [[get_clocks $clock] waveform] rise_time fall_time
@@ -243,7 +297,8 @@ foreach load $loads {
               -${out_rf}_to [get_ports $port] -path_delay $min_max \
               -group_path_count 1 -endpoint_path_count 1]
             if {![llength $path_end]} continue
-            set delay [expr {[end_arrival $path_end] - [load_arrival $path_end $input]}]
+            set delay [expr {[end_arrival $path_end] - \
+              [start_arrival $path_end $input $in_rf $min_max $drive_delays]}]
             dict lappend delays "$port $input combinational $in_rf $out_rf $min_max" \
               [format %.3f $delay] [format %.3f [dict get $slews $min_max]]
           }

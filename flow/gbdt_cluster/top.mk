@@ -287,6 +287,12 @@ top-views: VIEWS_PARTITION =
 # them are expanded by ORFS.
 TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $$(PARTITION_VIEWS)/gbdt_partition_tt.lib
 
+# The APB and stream inputs reach their first cells over 40 to 80 um of
+# wire, which the top's views must include (VIEWS_PORT_NETS). The partition's
+# views are written without it. Their longest input wire (bcast_data[9],
+# 35 um) costs 2 ps there, on the pessimistic side for hold.
+VIEWS_TOP_ARGS = VIEWS_PORT_NETS=1
+
 # The abstract covers every layer whole. open_abstract.py cuts the monitor
 # keep-out and its corridor out of it again, from the database's own
 # obstructions, opens M8 over the keep-out with the supply straps there as
@@ -296,7 +302,7 @@ top-views: $(TOP_STAMPS)/final.done flow/common/write_views.tcl flow/gbdt_cluste
 	for corner in slow typical fast; do \
 	  $(call orfs,gbdt_cluster) run CORNERS=$$corner $(VIEWS_ARGS) \
 	    $(if $(VIEWS_PARTITION),PARTITION_VIEWS=$(abspath $(VIEWS_PARTITION))) \
-	    TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' \
+	    TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' $(VIEWS_TOP_ARGS) \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
 	done
 	mv $(VIEWS_DIR)/gbdt_cluster.lef $(VIEWS_DIR)/gbdt_cluster_covered.lef

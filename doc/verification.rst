@@ -21,15 +21,18 @@ of the 512 trees and adds the 512 signed leaves at 32 bits. The expected
 ``{ID, score}`` joins a queue. Every output beat must match the head of the
 queue exactly, an output with an empty queue fails, and a run fails when
 expected scores are still missing at its end. A core reset empties the
-queue, because it drops every document in flight.
+queue, because it drops every document in flight, and clears the
+expected ``TABLE_DROPPED`` count with the core counters.
 
 ``clk`` runs at the period given by ``+period_ns`` (0.937 ns in sign-off)
-and ``pclk`` at 10 ns from a random phase, so the two clocks drift past each
-other. The bench drives every input on a falling edge and samples every
-output in an always block on the rising edge. A task resumed by a rising
-edge can see the design's new register values in Verilator, so no task
-samples or drives on a rising edge. ``scan_in`` carries random values in
-every run, since it must be ignored in functional mode.
+and ``pclk`` at 10 ns from a random phase, so the two clocks drift past
+each other. The bench drives every input on a falling edge and samples
+every output in an always block on the rising edge. The resets, and the
+table beats offered as ``rst_n`` falls, are placed at other points within a
+cycle, clear of the rising edge. A task resumed by a rising edge can see
+the design's new register values in Verilator, so no task samples or drives
+on a rising edge. ``scan_in`` carries random values in every run, since it
+must be ignored in functional mode.
 
 The checks in the following table are active in every run.
 
@@ -121,7 +124,18 @@ Plusargs                 Stimulus and checks                                    
                          by ``rst_n`` 0 to 120 cycles after its handshake,
                          before that document's score has left. After a
                          set 0 select the next document must be scored with
-                         the word the beat wrote.
+                         the word the beat wrote. Last, 60 table beats offered
+                         5% of a period after a ``clk`` edge, with ``rst_n``
+                         falling 10% to 85% of a period after that edge and low
+                         for 1 to 12 cycles, so that ``s_axis_tready`` is low
+                         at the next edge. Of these, 48 meet an idle cluster,
+                         and 12 of code 7 meet a document in flight and a table
+                         word waiting for its drain, which must still be
+                         executed. A code 7 beat held until it is taken leaves
+                         ``TABLE_DROPPED`` at 1, and one withdrawn after that
+                         edge at 0. A withdrawn leaf, descriptor or border word
+                         must not reach the score of a later document, and a
+                         held one must.
 +test=apb_reset          ``presetn`` falls in the access phase of a core read,   R9
 +seed=10                 of an ``IDLE_TIMEOUT`` write, in the cycle in which
                          ``apb_pready`` is high, and with no access, all in

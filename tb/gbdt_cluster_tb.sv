@@ -348,9 +348,10 @@ module gbdt_cluster_tb;
   always @(negedge rst_n) begin
     reset_epoch++;
     expected_queue.delete();
-    set_ref        = 0;
-    docs_in_count  = 0;
-    docs_out_count = 0;
+    set_ref                = 0;
+    docs_in_count          = 0;
+    docs_out_count         = 0;
+    table_dropped_expected = 0;
     #0.010;
     if (s_axis_tready)
       fail("s_axis_tready did not fall with rst_n");
@@ -1408,8 +1409,8 @@ module gbdt_cluster_tb;
 
   // A table word that changes the score of a document under border set 0.
   // Kinds: 0 leaf, 1 descriptor, 2 border 0, 3 border 1.
-  task automatic send_changing_word(input logic [2047:0] features, input int kind,
-                                    output logic [31:0] user, output logic [255:0] word);
+  function automatic void changing_word(input logic [2047:0] features, input int kind,
+                                        output logic [31:0] user, output logic [255:0] word);
     logic [255:0] vector = binarize(features, 0);
     logic [31:0]  score  = reference_score(vector);
     logic [255:0] changed;
@@ -1464,6 +1465,12 @@ module gbdt_cluster_tb;
         user = {4'(TABLE_BORDER0 + border), 28'({3'd0, beat[2:0]})};
       end
     endcase
+  endfunction
+
+  task automatic send_changing_word(input logic [2047:0] features, input int kind,
+                                    output logic [31:0] user, output logic [255:0] word);
+    logic [31:0] score = score_with_set(features, 0);
+    changing_word(features, kind, user, word);
     send_table(user[31:28], user[27:0], word);
     if (score_with_set(features, 0) == score)
       fail("the table word leaves the score unchanged");
@@ -1526,6 +1533,122 @@ module gbdt_cluster_tb;
     else if (last_output == {id, old_score})
       table_cut_stale++;
     table_cut_cases++;
+    case_label = "";
+  endtask
+
+  int offered_cases     = 0;
+  int offered_miscounts = 0;
+  int offered_written   = 0;
+  int offered_lost      = 0;
+
+  // A table beat is offered just after a clk edge, and rst_n falls later in
+  // the same cycle, so s_axis_tready is low at the next edge and no transfer
+  // takes place there. A held beat stays on the wires until it is taken once
+  // s_axis_tready rises. A withdrawn beat is dropped just after that edge, as
+  // by a source reset with the cluster, and is never sent again. Kinds: 0 to
+  // 3 as for changing_word, 4 a beat of code 7. Behind a document being
+  // scored and a table word waiting for its drain, the offered beat lands in
+  // the skid register, and that word must still be executed.
+  task automatic table_beat_at_reset_fall(input int kind, input int length, input bit held, input bit behind);
+    logic [2047:0] features  = make_document(DOC_UNIFORM);
+    logic [31:0]   old_score = score_with_set(features, 0);
+    logic [31:0]   user      = {4'd7, 28'($urandom())};
+    logic [255:0]  word      = random_word();
+    real           fall      = 0.1 + 0.75 * real'($urandom_range(1000)) / 1000.0;
+    real           rise      = 0.1 + 0.75 * real'($urandom_range(1000)) / 1000.0;
+    bit            changes   = behind || (held && kind < 4);
+    logic [31:0]   id        = 32'h0;
+    logic [31:0]   first_user;
+    logic [255:0]  first_word;
+    logic [31:0]   dropped;
+    int            waited    = 0;
+    bit            completed;
+    string         source    = "withdrawn";
+    if (held)
+      source = "held";
+    if (behind)
+      source = {source, " behind a waiting table word"};
+    if (kind < 4)
+      changing_word(features, kind, user, word);
+    case_label = $sformatf("table code %0d %s, rst_n falling %0.2f of a cycle after an edge, low for %0d cycles",
+                           user[31:28], source, fall, length);
+
+    // a document in flight and a table word waiting for its drain
+    if (behind) begin
+      send_document_simple(make_document(DOC_UNIFORM));
+      send_changing_word(features, length % 4, first_user, first_word);
+      if (expected_queue.size() == 0)
+        fail("the document ahead was scored before the offer");
+    end
+
+    // offer, then rst_n before the next edge
+    @(posedge clk);
+    #(clk_period_ns * 0.05);
+    if (!s_axis_tready)
+      fail("s_axis_tready is low before the offer");
+    s_axis_tvalid = 1'b1;
+    s_axis_tdata  = word;
+    s_axis_tuser  = user;
+    s_axis_tdest  = 1'b1;
+    s_axis_tlast  = 1'b0;
+    #(clk_period_ns * (fall - 0.05));
+    rst_n = 1'b0;
+    fork
+      begin
+        repeat (length)
+          @(posedge clk);
+        #(clk_period_ns * rise);
+        rst_n = 1'b1;
+      end
+      begin
+        @(posedge clk);
+        #(clk_period_ns * 0.05);
+        if (!held)
+          s_axis_tvalid = 1'b0;
+      end
+    join
+
+    // the held beat is taken once s_axis_tready rises
+    if (held)
+      send_table(user[31:28], user[27:0], word);
+    else
+      wait (s_axis_tready);
+    @(negedge clk);
+
+    if (kind == 4) begin
+      wait_cycles(20);
+      read_value(REG_TABLE_DROPPED, dropped);
+      if (dropped != 32'(table_dropped_expected)) begin
+        offered_miscounts++;
+        fail($sformatf("TABLE_DROPPED reads %0d, expected %0d", dropped, table_dropped_expected));
+      end
+    end
+
+    if (kind < 4 || behind) begin
+      id = new_id();
+      send_document(features, id, completed);
+      if (!completed)
+        fail("document abandoned");
+      while (expected_queue.size() != 0 && waited < 3000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (expected_queue.size() != 0)
+        fail("document not scored");
+      else if (changes && last_output == {id, old_score})
+        offered_lost++;
+      else if (!changes && last_output != {id, old_score})
+        offered_written++;
+
+      // words sent anew, so that the tables agree with the model in any case
+      if (kind < 4)
+        send_table(user[31:28], user[27:0], word);
+      if (behind)
+        send_table(first_user[31:28], first_user[27:0], first_word);
+      if (score_with_set(features, 0) == old_score)
+        fail("the table word leaves the score unchanged");
+    end
+    offered_cases++;
     case_label = "";
   endtask
 
@@ -1649,6 +1772,22 @@ module gbdt_cluster_tb;
                      table_cut_stale, table_cut_cases));
     if (table_cut_early == 0)
       fail("no core reset fell before the score of the document ahead of the table beat");
+
+    // table beats offered as rst_n falls, at every reset length
+    set_idle_timeout(0);
+    for (int length = 1; length <= 12; length++) begin
+      table_beat_at_reset_fall(4, length, 1'b1, 1'b0);
+      table_beat_at_reset_fall(length % 4, length, 1'b0, 1'b0);
+      table_beat_at_reset_fall((length + 2) % 4, length, 1'b1, 1'b0);
+      table_beat_at_reset_fall(4, length, 1'b0, 1'b0);
+      table_beat_at_reset_fall(4, length, length % 2 == 1, 1'b1);
+    end
+    $display("core_reset: %0d table beats offered as rst_n fell, %0d wrong TABLE_DROPPED reads, %0d withdrawn beats written, %0d table words lost",
+             offered_cases, offered_miscounts, offered_written, offered_lost);
+    if (offered_written != 0)
+      fail($sformatf("%0d table beats refused at the reset and withdrawn were executed", offered_written));
+    if (offered_lost != 0)
+      fail($sformatf("%0d table words taken before or after the reset were not executed", offered_lost));
   endtask
 
   // ==========================================================================

@@ -19,10 +19,28 @@ west end, the ID FIFO register file at the east end, the monitor keep-out
 
 ## Status
 
-Release 1.2 is the current state of this block. It lays out the RTL
-repairs of commits 2229c77 and c1cbe6e to the top level's reset and idle
-handling, on release 1.1's partition (record "Release 1.2 build",
-sections 6 and 7):
+The RTL at the head of this repository is not yet laid out. Commit
+a7e164e changed stream_in and stream_out after release 1.2: a beat that
+either stream port takes at the `clk` edge at which the core reset's
+delay chain first samples `rst_n` low met a low `s_axis_tready` or
+`m_axis_tvalid`, so it is now voided in the next cycle. Before, a table
+beat offered as `rst_n` fell was kept and executed after the reset,
+although the source still held it and sent it again, and a score taken
+at that edge was counted. The bench's core_reset test offers
+table beats as `rst_n` falls, from a source that holds them or withdraws
+them, and fails on the RTL of c1cbe6e (TABLE_DROPPED read 2 for 1 and 1
+for 0 in 36 of 60 cases, and 12 withdrawn words were written) and passes
+on a7e164e. No test shows the stream_out half of the mend, since the core
+reset clears DOCS_OUT a few cycles after the miscount. The
+partition's RTL is unchanged. A rebuild of both revisions from an empty
+build folder, release 1.3, was started on this RTL (record "Release 1.3
+build"). It had not finished when this was written, and no figure of it
+is given here.
+
+Release 1.2 is the latest layout and sign-off of this block. It lays out
+the RTL of commit c1cbe6e, with the repairs of commits 2229c77 and
+c1cbe6e to the top level's reset and idle handling, on release 1.1's
+partition (record "Release 1.2 build", sections 6 and 7):
 
 - A table beat taken before a core reset was lost. The input registers now
   keep held table beats across a core reset and execute them after it, and
@@ -172,8 +190,15 @@ Open on release 1.2:
   in place of the remaining hold buffers on those inputs (about 90 ps of
   hold to spare at FF), but on the ECO round it led to the router stop
   described above, and it was not run on the base.
-- `make views-check` fails on the top's views (above). The cause was not
-  found.
+- `make views-check` fails on the top's views (above). The views left out
+  the wire from each input port to its first cell, 81 um on the APB
+  inputs and 41 to 45 um on the stream inputs, because the level above
+  drives the view's pin capacitance as one lump. From commit 21016f8 the
+  top's views add each input's driving-cell delay into its lumped net.
+  Written with that commit from release 1.2's top database, the SS and FF
+  views of the base and the SS view of the ECO top are within 1.6 ps of
+  the database at every port; the other corners were not written so, and
+  the views of release 1.2 stay as they were.
 - The top's setup margin is thin: +9.6 ps at SS in sign-off, on stream
   inputs that still carry hold buffers. The registers' skew reads 64.7 ps at SS and
   37.6 ps at FF after routing, over the targets of 49 and 35 ps

@@ -315,18 +315,28 @@ ID, STATUS and reads of IDLE_TIMEOUT need no core and complete normally. A
 write to IDLE_TIMEOUT and a read of any core register, started while the core
 is in reset, completes with ``apb_pslverr`` = 1 and changes nothing, and a
 read returns 0. The same holds when a core reset is asserted at least four
-``pclk`` cycles before such an access would otherwise complete. A reset
-asserted closer to completion may let the access complete normally, and the
-value stays consistent because every core reset reloads the committed
-configuration. An access crossed by a core reset completes either normally
-or with ``apb_pslverr`` = 1 and reads 0, never with a mix of the two.
+``pclk`` cycles before such an access would otherwise complete, except in
+the two cases below. A reset asserted closer to completion may let the
+access complete normally, and the value stays consistent because every core
+reset reloads the committed configuration. An access crossed by a core reset
+completes either normally or with ``apb_pslverr`` = 1 and reads 0, never
+with a mix of the two.
 
-An access started before the register block has left an APB reset, at the
-fourth ``pclk`` edge after ``presetn`` rises, is decided after the reload
-that follows it (section 6.2) if ``rst_n`` has risen by the third ``pclk``
-edge after ``presetn`` rises, so a core reset that has ended by then lets it
-complete normally. Neither the rule for an access started during a core
-reset nor the four-cycle rule above applies to such an access.
+A core access reaches the clock crossing at the fourth ``pclk`` edge after
+the edge that ends its setup phase, or at the eighth after ``presetn`` rises
+if that is later. The reload starts at the sixth ``pclk`` edge after
+``presetn`` rises or the fifth after ``rst_n`` rises, whichever is later. An
+access that arrives after the reload has started waits for it, and it
+completes normally in spite of a core reset in two cases:
+
+- The access was started before the register block left an APB reset, at
+  the fourth ``pclk`` edge after ``presetn`` rises, and ``rst_n`` has risen
+  by the third. This holds even when ``rst_n`` was low as the access
+  started.
+- ``rst_n`` falls in the ``pclk`` cycle before the reload starts, and the
+  17th ``clk`` edge after it rises comes before the first ``pclk`` edge
+  after the reload starts, which needs a pulse shorter than about half a
+  ``pclk`` cycle. The core then takes the reload after its reset.
 
 A core access started after ``rst_n`` rises and before STATUS[0] falls
 either completes with ``apb_pslverr`` = 1 or waits for the reload and

@@ -448,21 +448,36 @@ core completes with ``apb_pslverr`` and changes nothing, and a configuration
 write is committed in apb_regs only when the core acknowledges its copy.
 
 The cdc has a reset synchronizer of its own for ``rst_n`` in the ``pclk``
-domain. Its output gates ``STATUS[0]`` directly, so the bit reads 1 from
-the moment ``rst_n`` falls. Every other decision on ``pclk`` takes the core
+domain. Its output gates ``STATUS[0]`` directly, so the bit reads 1 from the
+moment ``rst_n`` falls. Every other decision on ``pclk`` takes the core
 reset from two ordinary flops behind it, as on ``clk``, because separate
-cones that each see a level falling at any moment could take one decision
-on both sides of an edge. The cdc takes an access's decision two
-``pclk`` edges before the access completes, so a core reset fails an access
-when it is asserted at least four ``pclk`` cycles before the access would
-otherwise complete. An access started before the register block has left an
-APB reset, at the fourth ``pclk`` edge after ``presetn`` rises, is the
-exception. It reaches the cdc at the eighth edge, and the cdc starts the
-reload at the sixth edge or at the first later edge at which its delayed
-core reset reads high. The access is therefore decided after the reload that
-follows the APB reset (section 4.3) if ``rst_n`` has risen by the third
-``pclk`` edge after ``presetn`` rises, so a core reset that has ended by
-then lets it complete normally, even one asserted while the access was held.
+cones that each see a level falling at any moment could take one decision on
+both sides of an edge. The cdc takes an access's decision two ``pclk`` edges
+before the access completes, so a core reset fails an access when it is
+asserted at least four ``pclk`` cycles before the access would otherwise
+complete. An access that reaches the cdc, three ``pclk`` edges after
+apb_regs raises its request, while a reload runs waits until the core's
+acknowledge of the reload has fallen, and is then decided on the delayed
+core reset and the ``pclk`` copy of the configuration-valid flag. A core
+reset that cuts the reload clears that copy and so fails the access, which
+gives the four-cycle rule two exceptions (port interface, section 7.3).
+
+- apb_regs raises a request held by an APB reset at the fifth ``pclk`` edge
+  after ``presetn`` rises, so the access reaches the cdc at the eighth. The
+  cdc starts the reload at the sixth edge or at the first later edge at
+  which its delayed core reset reads high, which is the seventh at the
+  latest if ``rst_n`` has risen by the third edge. A core reset that has
+  ended by then only delays the reload, even one asserted while the access
+  was held.
+- A core reset whose ``rst_n`` falls in the ``pclk`` cycle before a reload
+  starts reaches the delayed copy at the second edge after the start, where
+  the cdc drops the reload. The core, whose stretched reset had begun
+  before the request arrived, still holds its copy of the request and
+  answers it at the 17th ``clk`` edge after ``rst_n`` rises. If that edge
+  comes before the first ``pclk`` edge after the start, the cdc waits for
+  this acknowledge to fall, by which time its configuration-valid copy is
+  set again. The access is served, and a write is used by the core. After
+  an APB reset the reload is run once more after the access.
 
 The core side answers each request once and holds its acknowledge until
 it sees the request fall. Its copy of the request is cleared only while

@@ -394,7 +394,8 @@ beats taken before the reset are executed after it, unless ``presetn`` was
 low together with ``rst_n``, in which case they must be sent again. An APB
 reset returns ``IDLE_TIMEOUT`` to 64 cycles and leaves the tables and the
 scoring alone. Core counters read over APB during a core reset return 0
-with ``apb_pslverr`` set. ``CYCLES`` counts from the release of the
+with ``apb_pslverr`` set, apart from the accesses that wait for a reload
+(port interface, section 7.3). ``CYCLES`` counts from the release of the
 stretched core reset, 16 ``clk`` cycles after ``rst_n`` rises. An APB
 address that is not a multiple of 4 is treated as unmapped and completes
 with ``apb_pslverr``.

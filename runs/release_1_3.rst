@@ -1,0 +1,70 @@
+=================
+Release 1.3 build
+=================
+
+1 Change
+========
+
+Release 1.3 lays out the top-level RTL of commit a7e164e. At the ``clk``
+edge at which the core reset's delay chain first samples ``rst_n`` low,
+``s_axis_tready`` and ``m_axis_tvalid`` are already low through the
+synchronizer's asynchronous clear, but the AND of the chain still reads 1.
+Release 1.2 took a beat offered at that edge, kept it if it was a table
+beat and executed it after the reset, and counted a score taken there.
+stream_in now registers each acceptance and, in the first cycle after the
+chain's AND falls, drops the newest entry of its input register and skid
+register if a beat was taken at the edge before. The document-beat event
+of stream_in and the taken-score event of stream_out are masked by the
+chain's AND in that cycle. The top gains one register.
+
+The top's Liberty views now include the wire from each input port to its
+first cell (commit 21016f8). The partition's RTL, constraints and scripts
+are those of release 1.2, and its views are written as before.
+
+2 Run
+=====
+
+The build runs in a fresh clone with an empty build folder, on 4 threads a
+stage and 8 for detailed routing and the repair stage.
+``make partition-final partition-views`` of commit 71a06ac, whose
+partition inputs are those of the later commits, built the partition.
+``make signoff`` of commit f04e832 then started in the same clone at
+13:09. It found every partition stage current, wrote the partition's views
+again and started the top from synthesis.
+
+The following table gives the stamp times (hh:mm) of the partition's
+stages.
+
+=============  =====  ===================================================
+Stage          Done   Note
+=============  =====  ===================================================
+synthesis      11:18
+floorplan      11:20
+global place   11:24
+placement      11:28
+clock tree     11:37
+global route   11:54
+route          12:58  63 minutes on 8 threads
+repair         13:00  nothing to repair: setup +39.9 ps at SS, hold
+                      +13.5 ps at FF, no slew, capacitance or fanout miss
+final          13:05
+views          13:09
+=============  =====  ===================================================
+
+The partition's database is not the same as release 1.2's, whose build
+folder came from commit 9802b5c, and its views differ from release 1.2's
+at every corner.
+
+3 Partition sign-off
+====================
+
+``signoff run`` on ``gbdt_partition``, inside ``make signoff``, gives
+SIGNOFF PASS (28 checks, 6 not applicable) in 13 minutes: setup
++44.3 ps at SS, hold +13.5 ps at FF, 38.4 mW and 21,967 synthesized
+cells, within the recorded figures. The timing figures equal release
+1.1's to the tenth of a picosecond.
+
+4 State
+=======
+
+STATE_TEXT

@@ -51,6 +51,34 @@ final          13:05
 views          13:09
 =============  =====  ===================================================
 
+The following table gives the stamp times of the top's stages in the same
+run.
+
+=============  =====  ===================================================
+Stage          Done   Note
+=============  =====  ===================================================
+synthesis      13:14
+floorplan      13:16
+global place   13:21
+placement      13:25
+clock tree     13:33
+global route   13:54  with both trims; setup -5.6 ps at SS on
+                      ``u_partition1/scan_in[7]``, which the flow's
+                      constraints time in one cycle and sign-off's
+                      functional mode in two; hold +15.0 ps
+route          14:54  60 minutes on 8 threads, 0 violations after five
+                      iterations
+touch-up       TOUCHUP_DONE
+=============  =====  ===================================================
+
+The touch-up stage (4 threads) read setup -9.1 ps at SS on the stream
+inputs ``s_axis_tuser[29]`` and ``[20]`` and 12 pins over their slew
+limits. Its first round swapped three hold buffers on those inputs for
+plain buffers, resized three drivers and the partitions' clock driver
+(7 instances, 14 nets rerouted), and left setup +10.7 ps at SS and seven
+pins over. Its second round resized one driver again and split the
+partitions' clock leaf (3 instances, 5 nets). ROUND2_RESULT
+
 The partition's database is not the same as release 1.2's, whose build
 folder came from commit 9802b5c, and its views differ from release 1.2's
 at every corner.
@@ -62,7 +90,17 @@ at every corner.
 SIGNOFF PASS (28 checks, 6 not applicable) in 13 minutes: setup
 +44.3 ps at SS, hold +13.5 ps at FF, 38.4 mW and 21,967 synthesized
 cells, within the recorded figures. The timing figures equal release
-1.1's to the tenth of a picosecond.
+1.1's to the tenth of a picosecond. ``signoff run --release`` on the
+same build, run beside the top's routing, gives SIGNOFF PASS as well.
+
+``signoff run`` on ``gbdt_partition_eco`` gives SIGNOFF OPEN on the
+frozen 'tool:' row only (28 checks pass), with setup +16.3 ps at SS and
+hold +13.5 ps at FF at 0.909 ns, and 39.1 mW. Its ECO round found nothing
+to repair, so the check stops as in every release before.
+
+The own X check, which needs only the RTL, passes on a7e164e
+(``make own-xcheck`` in a separate clone: 1,359 ``clk`` and 127 ``pclk``
+cycles, 8 APB accesses, no unknown control output).
 
 4 State
 =======

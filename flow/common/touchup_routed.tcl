@@ -25,6 +25,7 @@ set hold_margin   [setting TOUCHUP_HOLD_MARGIN 10]
 set swap_cell     [setting TOUCHUP_HOLD_SWAP_CELL BUFx2_ASAP7_75t_R]
 set rounds        [setting TOUCHUP_ROUNDS 2]
 set iterations    [setting TOUCHUP_ROUTE_ITERATIONS 1]
+set repeat_iterations [setting TOUCHUP_REPEAT_ITERATIONS 3]
 
 set stem [file rootname $output_db]
 set report [open $::env(REPORTS_DIR)/$stem.txt w]
@@ -461,7 +462,7 @@ proc snapshot {} {
   return [list $insts $nets]
 }
 
-proc route_args {} {
+proc route_args {iterations} {
   set route_args {}
   append_env_var route_args dbProcessNode -db_process_node 1
   append_env_var route_args OR_SEED -or_seed 1
@@ -470,9 +471,35 @@ proc route_args {} {
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  lappend route_args -droute_end_iter $::iterations
+  lappend route_args -droute_end_iter $iterations
   lappend route_args -output_drc $::env(REPORTS_DIR)/${::stem}_drc.rpt -verbose 1
   return $route_args
+}
+
+# Router violations of the last run, on the named nets and elsewhere
+proc routed_violations {routed_names} {
+  set channel [open $::env(REPORTS_DIR)/${::stem}_drc.rpt]
+  set on_routed 0
+  set elsewhere 0
+  set nets {}
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    set hit 0
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name] && [dict exists $routed_names $name]} {
+        set hit 1
+        dict set nets $name 1
+      }
+    }
+    if {$hit} {
+      incr on_routed
+      say "violation on a rerouted net: $line"
+    } else {
+      incr elsewhere
+    }
+  }
+  close $channel
+  return [list $on_routed $elsewhere [dict keys $nets]]
 }
 
 # ============================================================================
@@ -562,7 +589,7 @@ while {[llength $misses] && $round < $rounds} {
   # iterations, and only a violation on a net that this round routed stops
   # the stage.
   set ::route_retry_nets {}
-  detailed_route {*}[route_args]
+  detailed_route {*}[route_args $::iterations]
   set routed_names {}
   foreach net [concat $reroute $::route_retry_nets] {
     dict set routed_names [$net getName] 1
@@ -572,26 +599,37 @@ while {[llength $misses] && $round < $rounds} {
       [lmap net $::route_retry_nets {$net getName}]"
     incr rerouted_total [llength $::route_retry_nets]
   }
-  set channel [open $::env(REPORTS_DIR)/${stem}_drc.rpt]
-  set on_routed 0
-  set elsewhere 0
-  foreach line [split [read $channel] \n] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    set hit 0
-    foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name] && [dict exists $routed_names $name]} {
-        set hit 1
+  lassign [routed_violations $routed_names] on_routed elsewhere violating
+  say "round $round: router violations on rerouted nets $on_routed, on other wires $elsewhere"
+
+  # A violation that the fixed iterations leave on a net of this round is
+  # retried once: the nets that carry one lose their wires and the router
+  # runs again with more iterations. A split clock leaf once kept a V4 cut
+  # spacing violation on its trunk after one iteration.
+  if {$on_routed} {
+    say "round $round: routed again with $::repeat_iterations iterations: $violating"
+    foreach name $violating {
+      set net [$block findNet [string map {\\ ""} $name]]
+      if {$net eq "NULL"} {
+        set net [$block findNet $name]
+      }
+      if {$net eq "NULL"} {
+        utl::error FLW 987 "router violation on $name, which is not in the database"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
       }
     }
-    if {$hit} {
-      incr on_routed
-      say "violation on a rerouted net: $line"
-    } else {
-      incr elsewhere
+    set ::route_retry_nets {}
+    detailed_route {*}[route_args $::repeat_iterations]
+    foreach net $::route_retry_nets {
+      dict set routed_names [$net getName] 1
     }
+    incr rerouted_total [llength $::route_retry_nets]
+    lassign [routed_violations $routed_names] on_routed elsewhere violating
+    say "round $round: after the second run, router violations on rerouted nets $on_routed,\
+      on other wires $elsewhere"
   }
-  close $channel
-  say "round $round: router violations on rerouted nets $on_routed, on other wires $elsewhere"
   if {$on_routed} {
     utl::error FLW 994 "$on_routed router violations on the nets that this stage routed"
   }

@@ -19,25 +19,36 @@ west end, the ID FIFO register file at the east end, the monitor keep-out
 
 ## Status
 
-The RTL at the head of this repository is not yet laid out. Commit
-a7e164e changed stream_in and stream_out after release 1.2: a beat that
-either stream port takes at the `clk` edge at which the core reset's
-delay chain first samples `rst_n` low met a low `s_axis_tready` or
-`m_axis_tvalid`, so it is now voided in the next cycle. Before, a table
-beat offered as `rst_n` fell was kept and executed after the reset,
-although the source still held it and sent it again, and a score taken
-at that edge was counted. The bench's core_reset test offers
-table beats as `rst_n` falls, from a source that holds them or withdraws
-them, and fails on the RTL of c1cbe6e (TABLE_DROPPED read 2 for 1 and 1
-for 0 in 36 of 60 cases, and 12 withdrawn words were written) and passes
-on a7e164e. No test shows the stream_out half of the mend, since the core
-reset clears DOCS_OUT a few cycles after the miscount. The
-partition's RTL is unchanged. A rebuild of both revisions from an empty
-build folder, release 1.3, was started on this RTL (record "Release 1.3
-build"). It had not finished when this was written, and no figure of it
-is given here.
+The RTL at the head of this repository is that of commit a7e164e, and
+its layout, release 1.3, was not finished when this was written (record
+"Release 1.3 build"). Commit a7e164e changed stream_in and stream_out
+after release 1.2. A beat that either stream port takes at the `clk` edge
+at which the core reset's delay chain first samples `rst_n` low met a low
+`s_axis_tready` or `m_axis_tvalid`, so it is now voided in the next
+cycle. Before, a table beat offered as `rst_n` fell was kept and executed
+after the reset, although the source still held it and sent it again, and
+a score taken at that edge was counted. The bench's core_reset test
+offers table beats as `rst_n` falls, from a source that holds them or
+withdraws them. It fails on the RTL of c1cbe6e (TABLE_DROPPED read 2 for
+1 and 1 for 0 in 36 of 60 cases, and 12 withdrawn words were written) and
+passes on a7e164e. No test shows the stream_out half of the mend, since
+the core reset clears DOCS_OUT a few cycles after the miscount.
 
-Release 1.2 is the latest layout and sign-off of this block. It lays out
+Release 1.3 is built from an empty build folder in one clone:
+`make partition-final partition-views` at commit 71a06ac, whose partition
+inputs are those of later commits, then `make signoff` at commit f04e832.
+Its results so far:
+
+- Partition `gbdt_partition`: **SIGNOFF PASS** (28 checks), setup
+  +44.3 ps at SS, hold +13.5 ps at FF, 38.4 mW, and `signoff run
+  --release` gives SIGNOFF PASS.
+- Partition `gbdt_partition_eco` at 0.909 ns: SIGNOFF OPEN on the frozen
+  'tool:' row only, setup +16.3 ps at SS, hold +13.5 ps at FF.
+- Top `gbdt_cluster`: TOP_STATE
+- The ECO round of the top, the ECO top's sign-off, the own checks, the
+  hand-off SDCs and `make views-check` had not run.
+
+Release 1.2 is the latest release whose top is laid out and signed off. It lays out
 the RTL of commit c1cbe6e, with the repairs of commits 2229c77 and
 c1cbe6e to the top level's reset and idle handling, on release 1.1's
 partition (record "Release 1.2 build", sections 6 and 7):

@@ -68,7 +68,8 @@ global route   13:54  with both trims; setup -5.6 ps at SS on
                       functional mode in two; hold +15.0 ps
 route          14:54  60 minutes on 8 threads, 0 violations after five
                       iterations
-touch-up       TOUCHUP_DONE
+touch-up       16:16  failed after 82 minutes (below), run again from
+                      16:19
 =============  =====  ===================================================
 
 The touch-up stage (4 threads) read setup -9.1 ps at SS on the stream
@@ -77,7 +78,20 @@ limits. Its first round swapped three hold buffers on those inputs for
 plain buffers, resized three drivers and the partitions' clock driver
 (7 instances, 14 nets rerouted), and left setup +10.7 ps at SS and seven
 pins over. Its second round resized one driver again and split the
-partitions' clock leaf (3 instances, 5 nets). ROUND2_RESULT
+partitions' clock leaf (3 instances, 5 nets). Its one router iteration
+left a V4 cut spacing violation (Lef58CutSpacingTable) on
+``clk_partition_spine`` at (101.11, 157.92) um, beside the moved clock
+driver, and the stage stopped (FLW-0994, 1 violation on the nets it had
+routed, 902 on other wires). Commit eb9a961 retries such a net once: it
+loses its wires and the router runs again with three iterations.
+
+``flow/common/signoff_all.sh`` runs every step even when one fails. After
+the touch-up's failure the top's ECO step therefore started the same
+stage again, and the top's sign-off started without a layout. That run
+was stopped at 16:18. ``make signoff`` of commit eb9a961 then started in
+the same clone at 16:19. It found the partition's stages and the top's
+stages up to routing current, wrote the partition's views again and
+started the touch-up stage again.
 
 The partition's database is not the same as release 1.2's, whose build
 folder came from commit 9802b5c, and its views differ from release 1.2's
@@ -105,4 +119,7 @@ cycles, 8 APB accesses, no unknown control output).
 4 State
 =======
 
-STATE_TEXT
+When this was written the touch-up stage was running again. The top's
+finishing steps, its views and sign-off, its ECO round, the ECO top's
+sign-off, the own checks, the hand-off SDCs and ``make views-check`` had
+not run, so release 1.3 is not signed off at the top.

@@ -15,8 +15,9 @@
 #      their databases                       |
 # The top is routed on the partition's views, and the top's levels and drop
 # checks read the partition's sign-off report, so each top's sign-off runs
-# after its partition's. Every step runs even when an earlier one fails; the
-# exit status is 1 if any step failed.
+# after its partition's. A step whose inputs come from a failed step is
+# skipped, with exit status 3 in its .rc file; every other step runs. The
+# exit status is 1 if any step failed or was skipped.
 set -u
 MAKE=${MAKE:-make}
 logs=build/make-logs
@@ -34,6 +35,30 @@ step() {
   return $rc
 }
 
+# after NAME... : true if each named step has run and exited 0
+after() {
+  local name
+  for name in "$@"; do
+    [ "$(cat "$logs/$name.rc" 2>/dev/null)" = 0 ] || return 1
+  done
+}
+
+# needs STEP NAME... -- COMMAND... : run the step if the named steps passed
+needs() {
+  local step=$1; shift
+  local names=()
+  while [ "$1" != "--" ]; do names+=("$1"); shift; done
+  shift
+  if after "${names[@]}"; then
+    step "$step" "$@"
+  else
+    echo "$step: skipped, since one of ${names[*]} failed"
+    echo "skipped: one of ${names[*]} failed" > "$logs/$step.log"
+    echo 3 > "$logs/$step.rc"
+    return 3
+  fi
+}
+
 # wait_all PID... : wait for background branches; fail if any failed
 wait_all() {
   local pid
@@ -43,34 +68,36 @@ wait_all() {
 m() { $MAKE --no-print-directory "$@"; }
 s() { signoff run "signoff/$1.toml" --out "build/signoff/$1"; }
 
+rm -f "$logs"/*.rc
+
 # 1
 step partition m partition-final partition-views || status=1
 
 # 2
-step top m top-final top-views & a=$!
+needs top partition -- m top-final top-views & a=$!
 { r=0
-  step partition_eco m partition-eco partition-eco-views || r=1
-  step signoff_gbdt_partition s gbdt_partition || r=1
-  step signoff_gbdt_partition_eco s gbdt_partition_eco || r=1
+  needs partition_eco partition -- m partition-eco partition-eco-views || r=1
+  needs signoff_gbdt_partition partition -- s gbdt_partition || r=1
+  needs signoff_gbdt_partition_eco partition_eco -- s gbdt_partition_eco || r=1
   exit $r; } & b=$!
 wait_all $a $b
 
 # 3
-step top_eco m top-eco top-eco-views & a=$!
+needs top_eco top partition_eco -- m top-eco top-eco-views & a=$!
 { r=0
-  step signoff_gbdt_cluster s gbdt_cluster || r=1
-  step own m signoff-own || r=1
+  needs signoff_gbdt_cluster top -- s gbdt_cluster || r=1
+  needs own top -- m signoff-own || r=1
   exit $r; } & b=$!
 wait_all $a $b
 
 # 4
 { r=0
-  step handoff_sdc m handoff-sdc handoff-sdc-selftest || r=1
-  step views_check m views-check views-check-selftest || r=1
+  needs handoff_sdc top top_eco -- m handoff-sdc handoff-sdc-selftest || r=1
+  needs views_check top top_eco -- m views-check views-check-selftest || r=1
   exit $r; } & a=$!
 { r=0
-  step signoff_gbdt_cluster_eco s gbdt_cluster_eco || r=1
-  step own_eco m signoff-own-eco || r=1
+  needs signoff_gbdt_cluster_eco top_eco -- s gbdt_cluster_eco || r=1
+  needs own_eco top_eco -- m signoff-own-eco || r=1
   exit $r; } & b=$!
 wait_all $a $b
 

@@ -36,15 +36,22 @@ the core reset clears DOCS_OUT a few cycles after the miscount.
 
 Release 1.3 is built from an empty build folder in one clone:
 `make partition-final partition-views` at commit 71a06ac, whose partition
-inputs are those of later commits, then `make signoff` at commit f04e832.
-Its results so far:
+inputs are those of later commits, then `make signoff` at commit f04e832,
+and again at eb9a961 after the top's touch-up stage failed. Its results
+so far:
 
 - Partition `gbdt_partition`: **SIGNOFF PASS** (28 checks), setup
   +44.3 ps at SS, hold +13.5 ps at FF, 38.4 mW, and `signoff run
   --release` gives SIGNOFF PASS.
 - Partition `gbdt_partition_eco` at 0.909 ns: SIGNOFF OPEN on the frozen
   'tool:' row only, setup +16.3 ps at SS, hold +13.5 ps at FF.
-- Top `gbdt_cluster`: TOP_STATE
+- Top `gbdt_cluster`: routed with 0 violations. At global routing only a
+  partition scan input missed setup (-5.6 ps at SS), which the flow's
+  constraints time in one cycle and sign-off's functional mode in two.
+  The first run of the touch-up stage stopped after its second round on
+  one router violation that it left on a clock net it had rerouted.
+  Commit eb9a961 retries such a net once, and `make signoff` at eb9a961
+  started the stage again. It was running when this was written.
 - The ECO round of the top, the ECO top's sign-off, the own checks, the
   hand-off SDCs and `make views-check` had not run.
 

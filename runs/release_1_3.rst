@@ -72,7 +72,7 @@ touch-up       16:16  failed after 82 minutes (below), run again from
                       16:19
 =============  =====  ===================================================
 
-The touch-up stage (4 threads) read setup -9.1 ps at SS on the stream
+The touch-up stage (8 threads) read setup -9.1 ps at SS on the stream
 inputs ``s_axis_tuser[29]`` and ``[20]`` and 12 pins over their slew
 limits. Its first round swapped three hold buffers on those inputs for
 plain buffers, resized three drivers and the partitions' clock driver
@@ -91,11 +91,13 @@ stage again, and the top's sign-off started without a layout. That run
 was stopped at 16:18. ``make signoff`` of commit eb9a961 then started in
 the same clone at 16:19. It found the partition's stages and the top's
 stages up to routing current, wrote the partition's views again and
-started the touch-up stage again.
+started the touch-up stage again. From commit 789f401 a step whose
+inputs come from a failed step is skipped.
 
 The partition's database is not the same as release 1.2's, whose build
 folder came from commit 9802b5c, and its views differ from release 1.2's
-at every corner.
+at every corner. Its repair report reads line for line as that of release
+1.1's build at commit 50f6d19 (record "Release 1.1 build", section 1).
 
 3 Partition sign-off
 ====================

@@ -96,8 +96,9 @@ inputs come from a failed step is skipped.
 
 The partition's database is not the same as release 1.2's, whose build
 folder came from commit 9802b5c, and its views differ from release 1.2's
-at every corner. Its repair report reads line for line as that of release
-1.1's build at commit 50f6d19 (record "Release 1.1 build", section 1).
+at every corner. Its repair report gives the same figures as that of
+release 1.1's build at commit 50f6d19 (record "Release 1.1 build",
+section 1).
 
 3 Partition sign-off
 ====================

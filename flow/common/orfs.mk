@@ -50,14 +50,16 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # because of a date alone. A key is also renewed when the stage's result has
 # gone missing.
 #
-# $(1) level, $(2) stage, $(3) input files, $(4) stage before, $(5) result
+# $(1) level, $(2) stage, $(3) input files, $(4) stage before, $(5) result,
+# $(6) settings that the stage's recipe passes on its command line, if any
 define stage_key
 build/$(1)/stamps/$(2).key: FORCE | $(if $(strip $(4)),build/$(1)/stamps/$(strip $(4)).done)
 	@mkdir -p $$(@D)
 	@{ sha256sum $(3) $(if $(strip $(4)),build/$(1)/stamps/$(strip $(4)).key); \
 	   cat flow/common/asap7.mk flow/$(1)/config.mk; \
 	   echo '$(DONT_USE_CELLS) $(NUM_CORES)'; \
-	   $(if $(CORES_$(1)_$(2)),echo 'threads $(CORES_$(1)_$(2))';) } | sha256sum > $$@.new
+	   $(if $(CORES_$(1)_$(2)),echo 'threads $(CORES_$(1)_$(2))';) \
+	   $(if $(strip $(6)),echo 'settings $(strip $(6))';) } | sha256sum > $$@.new
 	@if [ ! -e $(5) ] || ! cmp -s $$@.new $$@; then mv $$@.new $$@; else rm $$@.new; fi
 endef
 

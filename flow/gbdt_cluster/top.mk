@@ -173,14 +173,23 @@ top-route: $(TOP_STAMPS)/route.done
 # 5_route.odb, which the stock finishing steps read. The repair stage of
 # fix_routed.tcl serves the top's ECO round only, since its whole reroute
 # took 81 minutes on the top.
+#
+# The setup margin is 15 ps. The stream inputs' budgets refer to the mean
+# clock arrival of the registers. Sign-off and the flow time the partitions
+# by their views, flat timing counts the partitions' registers as well, and
+# that mean lay 10.1 ps later at SS in flat timing of release 1.2, where an
+# input that kept 5 ps here missed by 0.6 ps. 15 ps keeps the input paths
+# through hold buffers met under both references.
+TOP_TOUCHUP_SETTINGS = TOUCHUP_SETUP_MARGIN=15
 $(eval $(call stage_key,gbdt_cluster,touchup, \
   flow/common/touchup_routed.tcl flow/common/route_retry.tcl flow/common/extract_routed.tcl, \
-  route,$(TOP_RESULTS)/5_5_touchup.odb))
+  route,$(TOP_RESULTS)/5_5_touchup.odb,$(TOP_TOUCHUP_SETTINGS)))
 
 $(TOP_STAMPS)/touchup.done: $(TOP_STAMPS)/touchup.key
 	$(call orfs,gbdt_cluster,$(CORES_gbdt_cluster_fix)) run CORNERS='slow typical fast' \
 	  TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' TOUCHUP_INPUT_DB=5_3_fillcell.odb \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/touchup_routed.tcl RUN_LOG_NAME_STEM=5_5_touchup
+	  RUN_SCRIPT=$(CURDIR)/flow/common/touchup_routed.tcl RUN_LOG_NAME_STEM=5_5_touchup \
+	  $(TOP_TOUCHUP_SETTINGS)
 	cp $(TOP_RESULTS)/5_5_touchup.odb $(TOP_RESULTS)/5_route.odb
 	touch $@
 

@@ -166,18 +166,26 @@ partition-views: VIEWS_SDC     = constraints/gbdt_partition_func.sdc
 # The folders are passed to ORFS as absolute paths on its command line. A
 # folder given on this make's command line would otherwise reach ORFS
 # through MAKEFLAGS, relative to the wrong directory.
-VIEWS_ARGS = VIEWS_RESULTS=$(abspath $(VIEWS_RESULTS)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+#
+# The views are written into a folder of their own, which replaces the
+# views folder only once every file is in it. A run stopped while writing
+# once left the partition's folder with its SS view alone; the top then
+# took the early abstract in its place and renewed every stage key of the
+# top.
+VIEWS_NEW  = $(VIEWS_DIR).new
+VIEWS_ARGS = VIEWS_RESULTS=$(abspath $(VIEWS_RESULTS)) VIEWS_DIR=$(abspath $(VIEWS_NEW)) \
   VIEWS_SDC=$(abspath $(VIEWS_SDC))
 
 partition-views: $(PARTITION_STAMPS)/final.done flow/common/write_views.tcl
-	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	rm -rf $(VIEWS_NEW) && mkdir -p $(VIEWS_NEW)
 	for corner in slow typical fast; do \
 	  $(call orfs,gbdt_partition) run CORNERS=$$corner $(VIEWS_ARGS) \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
 	done
-	cp $(VIEWS_RESULTS)/6_final.gds  $(VIEWS_DIR)/gbdt_partition.gds
-	cp $(VIEWS_RESULTS)/6_final.v    $(VIEWS_DIR)/gbdt_partition.v
-	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/gbdt_partition.spef
+	cp $(VIEWS_RESULTS)/6_final.gds  $(VIEWS_NEW)/gbdt_partition.gds
+	cp $(VIEWS_RESULTS)/6_final.v    $(VIEWS_NEW)/gbdt_partition.v
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_NEW)/gbdt_partition.spef
+	rm -rf $(VIEWS_DIR) && mv $(VIEWS_NEW) $(VIEWS_DIR)
 
 # ============================================================================
 # Partition reports and checks

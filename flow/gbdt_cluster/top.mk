@@ -307,17 +307,18 @@ VIEWS_TOP_ARGS = VIEWS_PORT_NETS=1
 # obstructions, opens M8 over the keep-out with the supply straps there as
 # pin shapes, and checks the result.
 top-views: $(TOP_STAMPS)/final.done flow/common/write_views.tcl flow/gbdt_cluster/open_abstract.py
-	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	rm -rf $(VIEWS_NEW) && mkdir -p $(VIEWS_NEW)
 	for corner in slow typical fast; do \
 	  $(call orfs,gbdt_cluster) run CORNERS=$$corner $(VIEWS_ARGS) \
 	    $(if $(VIEWS_PARTITION),PARTITION_VIEWS=$(abspath $(VIEWS_PARTITION))) \
 	    TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' $(VIEWS_TOP_ARGS) \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
 	done
-	mv $(VIEWS_DIR)/gbdt_cluster.lef $(VIEWS_DIR)/gbdt_cluster_covered.lef
+	mv $(VIEWS_NEW)/gbdt_cluster.lef $(VIEWS_NEW)/gbdt_cluster_covered.lef
 	openroad -no_splash -exit -python flow/gbdt_cluster/open_abstract.py $(VIEWS_RESULTS)/6_final.odb \
-	  $(VIEWS_DIR)/gbdt_cluster_covered.lef $(VIEWS_DIR)/gbdt_cluster.lef
-	rm $(VIEWS_DIR)/gbdt_cluster_covered.lef
-	cp $(VIEWS_RESULTS)/6_final.gds  $(VIEWS_DIR)/gbdt_cluster.gds
-	cp $(VIEWS_RESULTS)/6_final.v    $(VIEWS_DIR)/gbdt_cluster.v
-	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/gbdt_cluster.spef
+	  $(VIEWS_NEW)/gbdt_cluster_covered.lef $(VIEWS_NEW)/gbdt_cluster.lef
+	rm $(VIEWS_NEW)/gbdt_cluster_covered.lef
+	cp $(VIEWS_RESULTS)/6_final.gds  $(VIEWS_NEW)/gbdt_cluster.gds
+	cp $(VIEWS_RESULTS)/6_final.v    $(VIEWS_NEW)/gbdt_cluster.v
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_NEW)/gbdt_cluster.spef
+	rm -rf $(VIEWS_DIR) && mv $(VIEWS_NEW) $(VIEWS_DIR)

@@ -69,7 +69,7 @@ global route   13:54  with both trims; setup -5.6 ps at SS on
 route          14:54  60 minutes on 8 threads, 0 violations after five
                       iterations
 touch-up       16:16  failed after 82 minutes (below), run again from
-                      16:19
+                      16:19, stopped at 17:06, run again from 18:25
 =============  =====  ===================================================
 
 The touch-up stage (8 threads) read setup -9.1 ps at SS on the stream
@@ -93,6 +93,95 @@ the same clone at 16:19. It found the partition's stages and the top's
 stages up to routing current, wrote the partition's views again and
 started the touch-up stage again. From commit 789f401 a step whose
 inputs come from a failed step is skipped.
+
+The run of commit eb9a961 stopped at 17:06, in the touch-up's first
+round, when every job on the machine was stopped. ``make signoff`` was started again at 17:44
+and stopped a minute later, while it wrote the partition's views, to
+change the touch-up's setup margin from 5 to 15 ps (commit 7429e11). The
+stamps of the top's stages were then renewed by hand with
+``make build/gbdt_cluster/stamps/touchup.key``. The views folder held
+only the SS view at that moment, so the top took the early abstract in
+place of the partition's views, its stage keys changed, and make rebuilt
+the top's synthesis, floorplan, placement and clock tree on the abstract
+(17:46 to 18:09). Global routing had started on them when it was
+stopped. The routed databases of 13:54 and 14:54 were not touched.
+
+The partition's views were written again (18:16 to 18:19). With them,
+every key of the top from synthesis to routing came out equal to the
+keys of the 13:09 run, byte for byte, so the key files and stamps of that
+run were put back. ``make signoff`` of commit 7429e11 then started at
+18:20 and found the top current up to routing. A second clone of the
+same commit, with a copy of the partition's build folder, rebuilt the
+top from synthesis to global routing (18:25 to 19:00) to show that the
+stages are repeatable:
+
+- the synthesized netlist is the same as the one rebuilt on the
+  abstract, apart from the clone's path in its source attributes, so the
+  top's synthesis does not read the partition's timing views;
+- the floorplan database is the same byte for byte;
+- the global route's guides and constraints equal those of the 13:54
+  run, and its database, written as DEF, differs only in the order of
+  the terminals on 24 lines of the supply nets.
+
+The second clone's floorplan, placement and clock tree results, logs and
+reports then replaced those of the rebuild on the abstract. Commit
+f9f5762 writes each views folder beside the old one and swaps it in
+once every file is written.
+
+The touch-up stage of commit 7429e11 (8 threads, setup margin 15 ps)
+started at 18:25 from the same routed database. It read the same misses
+as before, with ``skid_user[1]`` at -0.4 ps and ``skid_user[30]`` at
++10.7 ps now inside the margin:
+
+.. code-block:: text
+
+   before  slow    setup WNS    -9.1  hold WNS   -8.9
+   before  fast    setup WNS   240.2  hold WNS   -6.7
+   swapped hold8608: HB4xp67_ASAP7_75t_R -> BUFx2_ASAP7_75t_R on u_stream_in.skid_user[29]$_DFF_P_/D, setup 138.1 ps at slow
+   swapped hold8614: HB4xp67_ASAP7_75t_R -> BUFx2_ASAP7_75t_R on u_stream_in.skid_user[20]$_DFF_P_/D, setup 137.4 ps at slow
+   swapped hold8660: HB4xp67_ASAP7_75t_R -> BUFx2_ASAP7_75t_R on u_stream_in.skid_user[1]$_DFF_P_/D, setup 107.2 ps at slow
+   swapped hold8607: HB4xp67_ASAP7_75t_R -> BUFx2_ASAP7_75t_R on u_stream_in.skid_user[30]$_DFF_P_/D, setup 147.9 ps at slow
+   round 1: 8 instances changed, 16 nets rerouted
+   round 1: router violations on rerouted nets 0, on other wires 450
+   round1  slow    setup WNS    29.2  hold WNS   -8.9
+   round 2: 3 instances changed, 5 nets rerouted: net5925 net2416 clk_partition_spine clk_partition clk_partition_split
+   round 2: router violations on rerouted nets 1, on other wires 902
+   round 2: routed again with 3 iterations: clk_partition_spine
+
+The second round left the same V4 violation on ``clk_partition_spine``
+as the first run. In the retry's third iteration the router lost the
+access point of ``u_binarizer.border_enable[0]$_SDFF_PN0_/SI``
+(DRT-1231); route_retry.tcl removed that net's wires and started the
+router again, and in the third iteration of that run it lost
+``u_broadcast.gen_copy[3].copy_data[88]$_DFF_P_/SI``, which it treated
+alike. Each start of the router costs about 50 minutes here.
+
+The hold figures above are not sign-off's. The stage reads the SDC
+before any parasitics, and the SDC picks the register nearest the mean
+clock arrival as the reference of the port budgets when it is read.
+Timing sessions at SS alone on the routed database
+(``5_3_fillcell.odb`` with the stage's own extraction) give the
+following figures; the setup figure on the left is the stage's own, with
+three corners loaded.
+
+=====================================  ==================  ==================
+Figure at SS                           SDC, then SPEF      SPEF, then SDC
+=====================================  ==================  ==================
+reference clock arrival                380.5 ps            392.5 ps
+hold, ``m_axis_tready`` to             -9.5 ps             +2.5 ps
+``u_stream_out.transferred``
+setup, ``s_axis_tuser[29]`` to         -9.1 ps             -19.5 ps
+``u_stream_in.skid_user[29]``
+=====================================  ==================  ==================
+
+Sign-off extracts first and then reads the SDC, as in the right-hand
+column. The stage's swaps keep 10 ps of hold under its own figures, which
+are pessimistic for hold at the inputs, so on this build the error costs
+setup margin only. A stage that runs fix_routed.tcl with the sign-off's
+order and routes only the changed nets was tried on a copy of the routed
+database (hold margin 10 ps, 7 hold buffers, 14 nets, no router violation
+on them, hold afterwards +25.0 ps at SS and +9.1 ps at FF). It is not
+part of this build.
 
 The partition's database is not the same as release 1.2's, whose build
 folder came from commit 9802b5c, and its views differ from release 1.2's

@@ -34,10 +34,17 @@ withdraws them. It fails on the RTL of c1cbe6e (TABLE_DROPPED read 2 for
 passes on a7e164e. No test shows the stream_out half of the mend, since
 the core reset clears DOCS_OUT a few cycles after the miscount.
 
+A check through a reference to stream_out's taken-score event inside the
+design showed that half as well (it failed on c1cbe6e in 36 of 36 trials
+and passed on a7e164e), but it is not kept, because the sign-off's bench
+reaches the design through its ports only and its gate-level runs have no
+such instance.
+
 Release 1.3 is built from an empty build folder in one clone:
 `make partition-final partition-views` at commit 71a06ac, whose partition
 inputs are those of later commits, then `make signoff` at commit f04e832,
-and again at eb9a961 after the top's touch-up stage failed. Its results
+again at eb9a961 after the top's touch-up stage failed, and again at
+7429e11, which widens the touch-up's setup margin to 15 ps. Its results
 so far:
 
 - Partition `gbdt_partition`: **SIGNOFF PASS** (28 checks), setup
@@ -48,12 +55,23 @@ so far:
 - Top `gbdt_cluster`: routed with 0 violations. At global routing only a
   partition scan input missed setup (-5.6 ps at SS), which the flow's
   constraints time in one cycle and sign-off's functional mode in two.
-  The first run of the touch-up stage stopped after its second round on
-  one router violation that it left on a clock net it had rerouted.
-  Commit eb9a961 retries such a net once, and `make signoff` at eb9a961
-  started the stage again. It was running when this was written.
+  The touch-up stage of 7429e11 swapped four hold buffers on stream
+  inputs, resized drivers and split the partitions' clock leaf. The
+  router left one violation on the split clock net, and the stage's retry
+  of that net was running when this was written.
 - The ECO round of the top, the ECO top's sign-off, the own checks, the
   hand-off SDCs and `make views-check` had not run.
+
+The touch-up stage reads the SDC before it reads any parasitics. The SDC
+picks the register nearest the mean clock arrival as the reference of the
+port budgets when it is read, and without parasitics that pick lay
+12.0 ps early at SS on this top. The stage's setup and hold figures at
+the ports are off by as much. On the routed database, a timing session
+in the stage's order reads hold -9.5 ps at SS from `m_axis_tready` to
+`u_stream_out.transferred`, and one in the sign-off's order (parasitics,
+then SDC) reads +2.5 ps. Its repairs only shorten stream inputs whose
+hold keeps 10 ps under its own figures, so the error costs margin, not
+hold, on this build. The stage is not changed during this build.
 
 Release 1.2 is the latest release whose top is laid out and signed off. It lays out
 the RTL of commit c1cbe6e, with the repairs of commits 2229c77 and

@@ -25,7 +25,8 @@ set hold_margin   [setting TOUCHUP_HOLD_MARGIN 10]
 set swap_cell     [setting TOUCHUP_HOLD_SWAP_CELL BUFx2_ASAP7_75t_R]
 set rounds        [setting TOUCHUP_ROUNDS 2]
 set iterations    [setting TOUCHUP_ROUTE_ITERATIONS 1]
-set repeat_iterations [setting TOUCHUP_REPEAT_ITERATIONS 3]
+set repeat_iterations [setting TOUCHUP_REPEAT_ITERATIONS 1]
+set repeats       [setting TOUCHUP_REPEATS 2]
 
 set stem [file rootname $output_db]
 set report [open $::env(REPORTS_DIR)/$stem.txt w]
@@ -42,8 +43,6 @@ say "slew margin $slew_margin%, clock slew $clock_limit ps at $clock_corner less
 # ============================================================================
 
 read_db $::env(RESULTS_DIR)/$input_db
-set ::clock_tree_built 1
-read_sdc $constraints
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -506,7 +505,12 @@ proc routed_violations {routed_names} {
 # Rounds
 # ============================================================================
 
+# The SDC picks the reference register of the port budgets from the clock
+# arrivals as it is read, so it is read after the parasitics, as sign-off
+# does. Read before them, its pick lay 12 ps early at SS on the top.
 extract input
+set ::clock_tree_built 1
+read_sdc $constraints
 set misses [summary before]
 set round 0
 set rerouted_total 0
@@ -603,11 +607,14 @@ while {[llength $misses] && $round < $rounds} {
   say "round $round: router violations on rerouted nets $on_routed, on other wires $elsewhere"
 
   # A violation that the fixed iterations leave on a net of this round is
-  # retried once: the nets that carry one lose their wires and the router
-  # runs again with more iterations. A split clock leaf once kept a V4 cut
-  # spacing violation on its trunk after one iteration.
-  if {$on_routed} {
-    say "round $round: routed again with $::repeat_iterations iterations: $violating"
+  # retried: the nets that carry one lose their wires and the router runs
+  # again. A split clock leaf kept a V4 cut spacing violation on its trunk
+  # after one optimization iteration. With three, the third lost the access
+  # point of an untouched scan input in each of three runs (DRT-1231), and
+  # every restart of the router took 50 minutes, so each retry keeps to
+  # one optimization iteration.
+  for {set repeat 1} {$on_routed && $repeat <= $::repeats} {incr repeat} {
+    say "round $round: routed again ($repeat) with $::repeat_iterations iterations: $violating"
     foreach name $violating {
       set net [$block findNet [string map {\\ ""} $name]]
       if {$net eq "NULL"} {
@@ -627,7 +634,7 @@ while {[llength $misses] && $round < $rounds} {
     }
     incr rerouted_total [llength $::route_retry_nets]
     lassign [routed_violations $routed_names] on_routed elsewhere violating
-    say "round $round: after the second run, router violations on rerouted nets $on_routed,\
+    say "round $round: after run $repeat, router violations on rerouted nets $on_routed,\
       on other wires $elsewhere"
   }
   if {$on_routed} {

@@ -154,7 +154,17 @@ access point of ``u_binarizer.border_enable[0]$_SDFF_PN0_/SI``
 (DRT-1231); route_retry.tcl removed that net's wires and started the
 router again, and in the third iteration of that run it lost
 ``u_broadcast.gen_copy[3].copy_data[88]$_DFF_P_/SI``, which it treated
-alike. Each start of the router costs about 50 minutes here.
+alike. In the third run it lost
+``u_binarizer.table_data[199]$_DFF_P_/SI`` at the same iteration, and the
+router started a fourth and last time at 22:10. Each start of the router
+costs about 50 minutes here.
+
+From 22:11 the second round also ran in a second clone of commit
+7429e11, from the first round's database, which the stage saves before
+each extraction (``objects/5_5_touchup_round1.odb``), with the touch-up
+script of commit 2aff556, ``TOUCHUP_ROUNDS=1`` and 7 threads. That script
+reads the SDC after the parasitics and retries a violating net with one
+router iteration, at most twice.
 
 The hold figures above are not sign-off's. The stage reads the SDC
 before any parasitics, and the SDC picks the register nearest the mean

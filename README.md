@@ -56,9 +56,15 @@ so far:
   partition scan input missed setup (-5.6 ps at SS), which the flow's
   constraints time in one cycle and sign-off's functional mode in two.
   The touch-up stage of 7429e11 swapped four hold buffers on stream
-  inputs, resized drivers and split the partitions' clock leaf. The
-  router left one violation on the split clock net, and the stage's retry
-  of that net was running when this was written.
+  inputs and resized drivers in its first round, and split the
+  partitions' clock leaf in its second. The router left one violation on
+  the split clock net. The retry of that net, with three router
+  iterations, lost the access point of an untouched scan input in its
+  third iteration (DRT-1231) three times, and each loss restarted the
+  router (50 minutes). Its fourth and last start was running when this
+  was written. Beside it, the second round ran again from the first
+  round's saved database with the touch-up script of commit 2aff556
+  (below), in a second clone of the same build.
 - The ECO round of the top, the ECO top's sign-off, the own checks, the
   hand-off SDCs and `make views-check` had not run.
 
@@ -71,7 +77,9 @@ in the stage's order reads hold -9.5 ps at SS from `m_axis_tready` to
 `u_stream_out.transferred`, and one in the sign-off's order (parasitics,
 then SDC) reads +2.5 ps. Its repairs only shorten stream inputs whose
 hold keeps 10 ps under its own figures, so the error costs margin, not
-hold, on this build. The stage is not changed during this build.
+hold, on this build. From commit 2aff556 the stage reads the SDC after
+the parasitics, and retries a violating net with one router iteration at
+a time, at most twice.
 
 Release 1.2 is the latest release whose top is laid out and signed off. It lays out
 the RTL of commit c1cbe6e, with the repairs of commits 2229c77 and

@@ -58,6 +58,7 @@ partition, ECO, 1.2 build 2     open          c1cbe6e  n/r     +15.9 ps    0    
 top, release 1.2 build 2        signed off    c1cbe6e  22,667  +9.6 ps     0    +3.8 ps FF   0         0            release_1_2
 top, ECO, 1.2 build 2           open          c1cbe6e  n/r     +11.1 ps    0    +5.7 ps FF   0         0            release_1_2
 partition, release 1.3          signed off    a7e164e  n/r     +44.3 ps    0    +13.5 ps FF  0         0            release_1_3
+top, release 1.3 touch-up       failed        a7e164e  n/r     n/r         n/r  n/r          0         1 on a net   release_1_3
 ==============================  ============  =======  ======  ==========  ===  ===========  ========  ===========  =========================
 
 The first clean rebuilds ran from a fresh checkout of commit 8f889a7, and

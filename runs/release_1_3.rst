@@ -157,7 +157,31 @@ router again, and in the third iteration of that run it lost
 alike. In the third run it lost
 ``u_binarizer.table_data[199]$_DFF_P_/SI`` at the same iteration, and the
 router started a fourth and last time at 22:10. Each start of the router
-costs about 50 minutes here.
+costs about 50 minutes here. The fourth run kept its access points and
+finished its three iterations, but left the same violation:
+
+.. code-block:: text
+
+   round 2: after the second run, router violations on rerouted nets 1, on other wires 2260
+   [ERROR FLW-0994] 1 router violations on the nets that this stage routed
+   violation type: Lef58CutSpacingTable
+           srcs: net:clk_partition_spine
+           bbox = (101.1120, 157.9200) - (101.1360, 157.9440) on Layer V4
+
+The stage failed at 23:00 after 272 minutes. ``make signoff`` skipped
+every step that depends on the top (exit status 3), ran the partitions'
+sign-off again (``gbdt_partition`` SIGNOFF PASS, ``gbdt_partition_eco``
+SIGNOFF OPEN on the frozen 'tool:' row) and exited with status 2.
+
+The violation is a cut spacing rule between two V4 cuts of the clock
+spine itself. The spine runs from ``clkbuf_partition_0`` at
+(2.05, 157.95) um to ``clkbuf_partition_1`` at (101.84, 204.93) um in the
+first round's database. After the split, the driver and its copy
+(``clkbuf_partition_1_split``, placed at (101.03, 252.45) um) sit above
+one another at x = 101 um, so the spine's two branches leave its
+horizontal run through V4 at the same point. Runs of two and four router
+iterations left it in place. A split that places the copy away from the
+driver's column, or a spine that reaches one buffer only, was not tried.
 
 From 22:11 the second round also ran in a second clone of commit
 7429e11, from the first round's database, which the stage saves before
@@ -221,7 +245,10 @@ cycles, 8 APB accesses, no unknown control output).
 4 State
 =======
 
-When this was written the touch-up stage was running again. The top's
-finishing steps, its views and sign-off, its ECO round, the ECO top's
-sign-off, the own checks, the hand-off SDCs and ``make views-check`` had
-not run, so release 1.3 is not signed off at the top.
+The top's touch-up stage failed on the clock spine's V4 violation in
+both of its runs that reached the second round, and the run of the
+second round in the second clone was still routing when this was
+written. The top's finishing steps, its views and sign-off, its ECO
+round, the ECO top's sign-off, the own checks, the hand-off SDCs and
+``make views-check`` have not run, so release 1.3 is not signed off at
+the top.

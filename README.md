@@ -57,16 +57,21 @@ so far:
   constraints time in one cycle and sign-off's functional mode in two.
   The touch-up stage of 7429e11 swapped four hold buffers on stream
   inputs and resized drivers in its first round, and split the
-  partitions' clock leaf in its second. The router left one violation on
-  the split clock net. The retry of that net, with three router
-  iterations, lost the access point of an untouched scan input in its
-  third iteration (DRT-1231) three times, and each loss restarted the
-  router (50 minutes). Its fourth and last start was running when this
-  was written. Beside it, the second round ran again from the first
-  round's saved database with the touch-up script of commit 2aff556
-  (below), in a second clone of the same build.
-- The ECO round of the top, the ECO top's sign-off, the own checks, the
-  hand-off SDCs and `make views-check` had not run.
+  partitions' clock leaf in its second. The router left a V4 cut spacing
+  violation between two cuts of the clock spine, where its branches to
+  the driver and the driver's copy leave it at the same point. The retry
+  of that net, with three router iterations, lost the access point of an
+  untouched scan input in its third iteration (DRT-1231) three times, and
+  each loss restarted the router (50 minutes). Its fourth start kept the
+  same violation, and the stage **failed** after 272 minutes. Beside it,
+  the second round ran again from the first round's saved database with
+  the touch-up script of commit 2aff556 (below), in a second clone of the
+  same build, and was still routing when this was written.
+- The top's finishing steps and sign-off, the ECO round of the top, the
+  ECO top's sign-off, the own checks, the hand-off SDCs and `make
+  views-check` have not run. `make signoff` skipped them after the
+  touch-up's failure and ran the partitions' sign-off again, with the
+  same verdicts.
 
 The touch-up stage reads the SDC before it reads any parasitics. The SDC
 picks the register nearest the mean clock arrival as the reference of the

@@ -474,8 +474,9 @@ synthesis, floorplan and global placement, failing on an unconstrained
 endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply; `signoff run --early` on the placed partition and on the top's
 synthesized netlist; and the floorplan check with its fault self-test on
-the placed top. It took 38 minutes at commit f04e832, in a fresh clone
-with an empty HOME, beside the release 1.3 build, 32 minutes at commit
+the placed top. It took 40 minutes at commit e74c698, in a fresh clone
+with an empty HOME, beside two top touch-up runs, 38 minutes at commit
+f04e832, beside the release 1.3 build, 32 minutes at commit
 a084490, mostly alone, 35 minutes at commit
 b2dfd8c, beside the release 1.2 checks, 46 minutes at commit 3c77c08, beside a top build, and
 about 18 minutes alone at commit f96fd35.

@@ -73,7 +73,7 @@ so far:
   touch-up's failure and ran the partitions' sign-off again, with the
   same verdicts.
 
-The touch-up stage reads the SDC before it reads any parasitics. The SDC
+The touch-up stage of 7429e11 read the SDC before any parasitics. The SDC
 picks the register nearest the mean clock arrival as the reference of the
 port budgets when it is read, and without parasitics that pick lay
 12.0 ps early at SS on this top. The stage's setup and hold figures at
@@ -84,7 +84,9 @@ then SDC) reads +2.5 ps. Its repairs only shorten stream inputs whose
 hold keeps 10 ps under its own figures, so the error costs margin, not
 hold, on this build. From commit 2aff556 the stage reads the SDC after
 the parasitics, and retries a violating net with one router iteration at
-a time, at most twice.
+a time, at most twice. Read in that order, the first round's database
+gives setup +17.6 ps at SS and hold +1.4 ps at FF, so the top's hold
+margin is thin on this build and no stage after routing repairs hold.
 
 Release 1.2 is the latest release whose top is laid out and signed off. It lays out
 the RTL of commit c1cbe6e, with the repairs of commits 2229c77 and

@@ -991,12 +991,15 @@ the partition passes a repair stage on sign-off's extraction, which
 changes the database only where sign-off's limits fail, counts its changes
 against 3% of the instances and routes every signal net again. The top,
 whose whole reroute takes over an hour, passes a touch-up stage instead.
-It mends slew misses (register and macro clock pins at TT against the
-60 ps clock limit among them) by a stronger driver or a split clock leaf,
-and setup misses within 5 ps by a plain buffer in place of a hold buffer
-wherever hold keeps 10 ps at every corner. Only the nets that it touches are routed
-again, for two router iterations, and a router violation on one of them
-stops the stage. The floorplan check
+It reads sign-off's order, parasitics first and then the SDC. It mends
+slew misses (register and macro clock pins at TT against the 60 ps clock
+limit among them) by a stronger driver or a split clock leaf, whose copy
+stands at least 2 um aside of the driver's column, and setup misses
+within 15 ps by a plain buffer in place of a hold buffer wherever hold
+keeps 10 ps at every corner. Only the nets that it touches are routed
+again, for one router iteration; a net left with a router violation loses
+its wires and is routed again, at most twice, and a violation left after
+that stops the stage. The floorplan check
 and its fault self-test run in CI on the placed top. ``make signoff`` runs
 the sign-off command at both levels and then these scripts on the routed
 databases.

@@ -376,9 +376,23 @@ proc split_leaf {net driver} {
     $iterm connect $db_net
   }
 
+  # Two groups that lie on either side of the driver's column put both
+  # buffers in one column, and the trunk's branches to their inputs then
+  # leave it at one point. The router left a V4 cut spacing violation
+  # there on the top, through four runs. The copy therefore stands
+  # TOUCHUP_SPLIT_OFFSET um aside when it comes within 2 um of that column.
+  set copy_center [lindex $centers $moved]
+  set kept_center [lindex $centers $kept]
+  set apart [expr {[lindex $copy_center 0] - [lindex $kept_center 0]}]
+  if {abs($apart) < 2 * $::dbu} {
+    set offset [expr {[setting TOUCHUP_SPLIT_OFFSET 3] * $::dbu}]
+    lset copy_center 0 [expr {[lindex $kept_center 0] + ($apart >= 0 ? $offset : -$offset)}]
+    say [format "split copy moved %.2f um aside of the driver's column" [expr {$offset / double($::dbu)}]]
+  }
+
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
-  foreach {cell center} [list $copy [lindex $centers $moved] $inst [lindex $centers $kept]] {
+  foreach {cell center} [list $copy $copy_center $inst $kept_center] {
     $cell setLocation [expr {int([lindex $center 0] - $width / 2)}] [expr {int([lindex $center 1] - $height / 2)}]
     $cell setPlacementStatus PLACED
   }

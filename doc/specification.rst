@@ -996,7 +996,9 @@ slew misses (register and macro clock pins at TT against the 60 ps clock
 limit among them) by a stronger driver or a split clock leaf, whose copy
 stands at least 2 um aside of the driver's column, and setup misses
 within 15 ps by a plain buffer in place of a hold buffer wherever hold
-keeps 10 ps at every corner. Only the nets that it touches are routed
+keeps 10 ps at every corner. On the top, an endpoint whose hold is under
+3 ps at any corner gets up to two delay cells in front of it while setup
+there keeps 75 ps. Only the nets that it touches are routed
 again, for one router iteration; a net left with a router violation loses
 its wires and is routed again, at most twice, and a violation left after
 that stops the stage. The floorplan check

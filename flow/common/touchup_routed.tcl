@@ -1,5 +1,5 @@
 # ============================================================================
-# touchup_routed.tcl : last slew repairs on a routed database
+# touchup_routed.tcl : last slew, setup and hold repairs on a routed database
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -23,6 +23,8 @@ set clock_margin  [setting TOUCHUP_CLOCK_MARGIN 5]
 set setup_margin  [setting TOUCHUP_SETUP_MARGIN 5]
 set hold_margin   [setting TOUCHUP_HOLD_MARGIN 10]
 set swap_cell     [setting TOUCHUP_HOLD_SWAP_CELL BUFx2_ASAP7_75t_R]
+set hold_target   [setting TOUCHUP_HOLD_TARGET none]
+set delay_cell    [setting TOUCHUP_HOLD_DELAY_CELL HB1xp67_ASAP7_75t_R]
 set rounds        [setting TOUCHUP_ROUNDS 2]
 set iterations    [setting TOUCHUP_ROUTE_ITERATIONS 1]
 set repeat_iterations [setting TOUCHUP_REPEAT_ITERATIONS 1]
@@ -36,7 +38,8 @@ proc say {text} {
 }
 say "input $input_db, output $output_db, constraints $constraints"
 say "slew margin $slew_margin%, clock slew $clock_limit ps at $clock_corner less $clock_margin%,\
-  setup margin $setup_margin ps, hold margin $hold_margin ps, at most $rounds rounds"
+  setup margin $setup_margin ps, hold margin $hold_margin ps, hold target $hold_target ps,\
+  at most $rounds rounds"
 
 # ============================================================================
 # Database
@@ -160,12 +163,29 @@ proc setup_misses {} {
   return $misses
 }
 
+# Rows {hold corner pin slack} of endpoints below the hold target, which is
+# 'none' unless a level sets it
+proc hold_misses {} {
+  set misses {}
+  if {$::hold_target eq "none"} {
+    return $misses
+  }
+  set limit [sta::time_sta_ui [expr {$::hold_target * 1e-12}]]
+  foreach corner $::env(CORNERS) {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $limit \
+        -group_path_count 1000 -endpoint_path_count 1] {
+      lappend misses [list hold $corner [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
+    }
+  }
+  return $misses
+}
+
 proc summary {when} {
   foreach corner $::env(CORNERS) {
     say [format "%-7s %-7s setup WNS %7.1f  hold WNS %6.1f" $when $corner \
       [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
   }
-  set misses [concat [slew_misses] [setup_misses]]
+  set misses [concat [slew_misses] [setup_misses] [hold_misses]]
   foreach miss $misses {
     if {[lindex $miss 0] eq "slew"} {
       lassign $miss kind corner pin limit slew on_clock
@@ -173,7 +193,7 @@ proc summary {when} {
         [expr {$on_clock ? " clock" : ""}]]
     } else {
       lassign $miss kind corner pin slack
-      say [format "%-7s %-7s setup %-48s %6.1f" $when $corner $pin $slack]
+      say [format "%-7s %-7s %-5s %-48s %6.1f" $when $corner $kind $pin $slack]
     }
   }
   say "$when: [llength $misses] pins over"
@@ -186,6 +206,40 @@ proc endpoint_slack {pin min_max corner} {
     set worst [expr {min($worst, [$path_end slack] * 1e12)}]
   }
   return $worst
+}
+
+proc worst_endpoint_slack {pin min_max} {
+  set worst 1e30
+  foreach corner $::env(CORNERS) {
+    set worst [expr {min($worst, [endpoint_slack $pin $min_max $corner])}]
+  }
+  return $worst
+}
+
+# A hold miss gets a delay cell in front of its pin, at most two, each only
+# while setup at the pin keeps 60 ps beyond the setup margin at every
+# corner. A port is left as it is.
+proc add_hold_delay {pin} {
+  if {[llength [get_pins -quiet $pin]] == 0} {
+    say "no repair for hold at $pin: not a cell pin"
+    return 0
+  }
+  set added 0
+  set lib_cell [lindex [get_lib_cells */$::delay_cell] 0]
+  unset_dont_use $lib_cell
+  while {$added < 2 && [worst_endpoint_slack $pin min] < $::hold_target} {
+    if {[worst_endpoint_slack $pin max] < $::setup_margin + 60} {
+      say [format "no further delay cell at %s: setup %.1f ps" $pin [worst_endpoint_slack $pin max]]
+      break
+    }
+    insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins $pin] \
+      -buffer_name touchup_hold -net_name touchup_hold_net
+    incr added
+  }
+  set_dont_use $lib_cell
+  say [format "hold at %s: %d delay cells, hold %.1f ps, setup %.1f ps" $pin $added \
+    [worst_endpoint_slack $pin min] [worst_endpoint_slack $pin max]]
+  return $added
 }
 
 # A setup miss whose path runs through hold buffers is mended by putting a
@@ -418,6 +472,13 @@ proc repair {misses} {
       if {[endpoint_slack $pin max $corner] < $::setup_margin} {
         say [format "no repair for setup at %s: %.1f ps at %s" $pin [endpoint_slack $pin max $corner] $corner]
       }
+      continue
+    }
+    if {[lindex $miss 0] eq "hold"} {
+      set pin [lindex $miss 2]
+      if {[dict exists $done hold:$pin]} continue
+      dict set done hold:$pin 1
+      incr changes [add_hold_delay $pin]
       continue
     }
     lassign $miss kind corner pin limit slew on_clock

@@ -180,7 +180,12 @@ top-route: $(TOP_STAMPS)/route.done
 # that mean lay 10.1 ps later at SS in flat timing of release 1.2, where an
 # input that kept 5 ps here missed by 0.6 ps. 15 ps keeps the input paths
 # through hold buffers met under both references.
-TOP_TOUCHUP_SETTINGS = TOUCHUP_SETUP_MARGIN=15
+#
+# The hold target is 3 ps. No stage after routing repaired hold on the top,
+# and the first round of release 1.3's touch-up left +1.4 ps at FF in
+# sign-off's order. An endpoint below 3 ps at any corner gets a delay cell
+# where setup keeps 75 ps.
+TOP_TOUCHUP_SETTINGS = TOUCHUP_SETUP_MARGIN=15 TOUCHUP_HOLD_TARGET=3
 $(eval $(call stage_key,gbdt_cluster,touchup, \
   flow/common/touchup_routed.tcl flow/common/route_retry.tcl flow/common/extract_routed.tcl, \
   route,$(TOP_RESULTS)/5_5_touchup.odb,$(TOP_TOUCHUP_SETTINGS)))

@@ -550,7 +550,9 @@ proc route_args {iterations} {
   return $route_args
 }
 
-# Router violations of the last run, on the named nets and elsewhere
+# Router violations of the last run, on the named nets and elsewhere. The
+# nets named by a violation on a routed net are returned, the other net of
+# a short or a spacing violation among them.
 proc routed_violations {routed_names} {
   set channel [open $::env(REPORTS_DIR)/${::stem}_drc.rpt]
   set on_routed 0
@@ -559,15 +561,23 @@ proc routed_violations {routed_names} {
   foreach line [split [read $channel] \n] {
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
     set hit 0
+    set named {}
     foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name] && [dict exists $routed_names $name]} {
-        set hit 1
-        dict set nets $name 1
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        # The report escapes the brackets of a flattened name.
+        set name [string map {\\ ""} $name]
+        lappend named $name
+        if {[dict exists $routed_names $name]} {
+          set hit 1
+        }
       }
     }
     if {$hit} {
       incr on_routed
       say "violation on a rerouted net: $line"
+      foreach name $named {
+        dict set nets $name 1
+      }
     } else {
       incr elsewhere
     }
@@ -687,7 +697,10 @@ while {[llength $misses] && $round < $rounds} {
   # after one optimization iteration. With three, the third lost the access
   # point of an untouched scan input in each of three runs (DRT-1231), and
   # every restart of the router took 50 minutes, so each retry keeps to
-  # one optimization iteration.
+  # one optimization iteration. Every signal net that such a violation
+  # names loses its wires, the other net of a short among them: a resized
+  # driver's net that was routed again alone kept ten M3 shorts against an
+  # untouched neighbour through two runs.
   for {set repeat 1} {$on_routed && $repeat <= $::repeats} {incr repeat} {
     say "round $round: routed again ($repeat) with $::repeat_iterations iterations: $violating"
     foreach name $violating {
@@ -698,6 +711,8 @@ while {[llength $misses] && $round < $rounds} {
       if {$net eq "NULL"} {
         utl::error FLW 987 "router violation on $name, which is not in the database"
       }
+      if {[$net isSpecial]} continue
+      dict set routed_names [$net getName] 1
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }

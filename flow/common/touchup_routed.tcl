@@ -26,8 +26,8 @@ set swap_cell     [setting TOUCHUP_HOLD_SWAP_CELL BUFx2_ASAP7_75t_R]
 set hold_target   [setting TOUCHUP_HOLD_TARGET none]
 set delay_cell    [setting TOUCHUP_HOLD_DELAY_CELL HB1xp67_ASAP7_75t_R]
 set rounds        [setting TOUCHUP_ROUNDS 2]
-set iterations    [setting TOUCHUP_ROUTE_ITERATIONS 1]
-set repeat_iterations [setting TOUCHUP_REPEAT_ITERATIONS 1]
+set iterations    [setting TOUCHUP_ROUTE_ITERATIONS 2]
+set repeat_iterations [setting TOUCHUP_REPEAT_ITERATIONS 2]
 set repeats       [setting TOUCHUP_REPEATS 2]
 
 set stem [file rootname $output_db]
@@ -696,11 +696,12 @@ while {[llength $misses] && $round < $rounds} {
   # again. A split clock leaf kept a V4 cut spacing violation on its trunk
   # after one optimization iteration. With three, the third lost the access
   # point of an untouched scan input in each of three runs (DRT-1231), and
-  # every restart of the router took 50 minutes, so each retry keeps to
-  # one optimization iteration. Every signal net that such a violation
-  # names loses its wires, the other net of a short among them: a resized
-  # driver's net that was routed again alone kept ten M3 shorts against an
-  # untouched neighbour through two runs.
+  # every restart of the router took 50 minutes, so each run keeps to two
+  # optimization iterations, as the stage of release 1.2 did. Every signal
+  # net that such a violation names loses its wires, the other net of a
+  # short among them. A resized driver's net kept ten M3 shorts against an
+  # untouched neighbour through three runs of one iteration, the last with
+  # both nets routed again.
   for {set repeat 1} {$on_routed && $repeat <= $::repeats} {incr repeat} {
     say "round $round: routed again ($repeat) with $::repeat_iterations iterations: $violating"
     foreach name $violating {

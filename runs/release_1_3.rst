@@ -242,7 +242,93 @@ The own X check, which needs only the RTL, passes on a7e164e
 (``make own-xcheck`` in a separate clone: 1,359 ``clk`` and 127 ``pclk``
 cycles, 8 APB accesses, no unknown control output).
 
-4 State
+4 Rebuild
+=========
+
+The build folders of sections 2 and 3, and the run of the second round
+in the second clone, were lost with the machine that held them, before
+that run had ended. Release 1.3 was therefore built again from an empty
+build folder in a fresh clone, on 4 threads a stage and 8 for detailed
+routing and the repair and touch-up stages, as before.
+
+``make partition-final partition-views`` of commit 4bb0546 built the
+partition from 23:18 to 00:16 (synthesis 23:19, clock tree 23:30, global
+route 23:39, route 00:09 in 30 minutes, repair 00:10, final 00:13). Its
+repair report gives the same figures as in section 2 (setup +39.9 ps at
+SS, hold +13.5 ps at FF, nothing to repair).
+
+``make signoff`` of commit 4358e63 then started in the same clone at
+00:16. It found the partition current and wrote its views again. The
+partition's ECO round found nothing to repair (6 minutes). ``signoff
+run`` gives SIGNOFF PASS on ``gbdt_partition`` (28 checks, 6 not
+applicable: setup +44.3 ps at SS, hold +13.5 ps at FF, 38.4 mW, 21,967
+synthesized cells), and SIGNOFF OPEN on ``gbdt_partition_eco`` on the
+frozen 'tool:' row only (setup +16.3 ps at SS, hold +13.5 ps at FF at
+0.909 ns, 39.1 mW), the same figures as section 3.
+
+The top's stages ran as follows.
+
+=============  =====  ===================================================
+Stage          Done   Note
+=============  =====  ===================================================
+synthesis      00:19
+floorplan      00:20
+global place   00:23
+placement      00:25
+clock tree     00:29
+global route   00:41  setup -5.6 ps at SS on ``u_partition1/scan_in[7]``
+                      and hold +15.0 ps after repair, as in section 2
+route          01:13  32 minutes on 8 threads, 0 violations
+=============  =====  ===================================================
+
+The touch-up stage of commit 4358e63 reads the SDC after the parasitics,
+places a split leaf's copy at least 2 um aside of the driver's column,
+and gives an endpoint under 3 ps of hold a delay cell. It read:
+
+.. code-block:: text
+
+   before  slow    setup WNS   -23.0  hold WNS    1.9
+   before  typical setup WNS   143.9  hold WNS    1.8
+   before  fast    setup WNS   231.3  hold WNS    1.5
+   before: 16 pins over
+
+The 16 were the slews of three repeater inputs and ``s_axis_tready``,
+the four partitions' clock pins at TT (59.7 to 63.2 ps), four stream
+inputs within the 15 ps setup margin (``skid_user[29]`` at -23.0 ps) and
+the hold of ``u_stream_out.transferred`` at all three corners. Its first
+round resized three repeaters and the partitions' clock driver, swapped
+the four stream inputs' hold buffers for plain buffers, and put one delay
+cell in front of ``u_stream_out.transferred`` (hold +12.8 ps, setup
++234.3 ps); 9 instances changed and 18 nets were routed again. The
+router lost the access point of an untouched scan-enable pin
+(``u_score_merge.gen_fifo[2].gen_entry[0].stored[23]``, DRT-1231) and
+started again, and its one optimization iteration left nine M3 shorts
+between ``net5959``, the net of the resized repeater ``place5960``, and
+the untouched ``net5830``, at x = 104.69 um every 4 um from y = 63.8 to
+95.9 um, and one M3 short between ``net573`` and ``_02016_``. Two retries
+of the two rerouted nets with one iteration kept all ten, and the stage
+stopped (FLW-0994) at 02:18.
+
+Beside it, from 02:01, a second clone with a copy of the build folder
+ran the stage on a side branch without the hold target (commit e59fae2,
+on 82a50c1, whose retry also routes the other net of each short again).
+Its first round made the same changes less the delay cell, lost the same
+access point and left the same ten shorts, and its retry of all four
+nets with one iteration kept them. So the delay cell did not cause them,
+and routing the neighbour again did not remove them. That run and
+``make signoff`` of commit 82a50c1, which had started the stage again at
+02:18, were stopped at 02:57.
+
+Commit f92dd34 gives every router run of the stage two optimization
+iterations, as in the stage of release 1.2. ``make signoff`` of that
+commit started at 02:57 in the first clone. Beside it, the second clone
+ran the stage with three iterations a run (commit 4ccf69f on a side
+branch). Its router lost the same scan-enable pin's access point and then,
+in the third iteration of its second start, that of
+``u_broadcast.gen_copy[3].copy_data[88]`` (DRT-1231), as three runs of
+section 2 had; it was stopped at 03:33.
+
+5 State
 =======
 
 The top's touch-up stage failed on the clock spine's V4 violation in

@@ -998,10 +998,12 @@ stands at least 2 um aside of the driver's column, and setup misses
 within 15 ps by a plain buffer in place of a hold buffer wherever hold
 keeps 10 ps at every corner. On the top, an endpoint whose hold is under
 3 ps at any corner gets up to two delay cells in front of it while setup
-there keeps 75 ps. Only the nets that it touches are routed
-again, for two router iterations; the nets of a router violation on one of
-them lose their wires and are routed again, at most twice, and a
-violation left after that stops the stage. The floorplan check
+there keeps 75 ps. On the top, every signal net but the untouched clock
+nets is then routed again from its guides, to the flow's last router
+iteration; elsewhere only the nets that it touches are, for two router
+iterations. The nets of a router violation on a routed net lose their
+wires and are routed again, at most twice, and a violation left after
+that stops the stage. The floorplan check
 and its fault self-test run in CI on the placed top. ``make signoff`` runs
 the sign-off command at both levels and then these scripts on the routed
 databases.

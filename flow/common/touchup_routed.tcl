@@ -29,6 +29,7 @@ set rounds        [setting TOUCHUP_ROUNDS 2]
 set iterations    [setting TOUCHUP_ROUTE_ITERATIONS 2]
 set repeat_iterations [setting TOUCHUP_REPEAT_ITERATIONS 2]
 set repeats       [setting TOUCHUP_REPEATS 2]
+set reroute_scope [setting TOUCHUP_REROUTE changed]
 
 set stem [file rootname $output_db]
 set report [open $::env(REPORTS_DIR)/$stem.txt w]
@@ -662,6 +663,27 @@ while {[llength $misses] && $round < $rounds} {
       lappend reroute $net
     }
   }
+  say "round $round: [dict size $changed_insts] instances changed, [llength $reroute] nets touched"
+  # With TOUCHUP_REROUTE = all, every signal net but the untouched clock
+  # nets loses its wires as well, and the router runs to the flow's end
+  # iteration from the guides, as the route stage does. Routed back into the
+  # read-back top, the touched nets alone cost 20 to 25 minutes a router
+  # start, as many as the route stage's whole run, and the router lost the
+  # access points of untouched scan inputs in its third iteration.
+  set route_iterations $::iterations
+  if {$::reroute_scope eq "all"} {
+    set clocks [clock_nets]
+    set touched_names {}
+    foreach net $reroute {
+      dict set touched_names [$net getName] 1
+    }
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [dict exists $touched_names [$net getName]]} continue
+      if {[dict exists $clocks [$net getName]]} continue
+      lappend reroute $net
+    }
+    set route_iterations $::env(DETAILED_ROUTE_END_ITERATION)
+  }
   foreach net $reroute {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -678,7 +700,7 @@ while {[llength $misses] && $round < $rounds} {
   # iterations, and only a violation on a net that this round routed stops
   # the stage.
   set ::route_retry_nets {}
-  detailed_route {*}[route_args $::iterations]
+  detailed_route {*}[route_args $route_iterations]
   set routed_names {}
   foreach net [concat $reroute $::route_retry_nets] {
     dict set routed_names [$net getName] 1

@@ -185,7 +185,11 @@ top-route: $(TOP_STAMPS)/route.done
 # and the first round of release 1.3's touch-up left +1.4 ps at FF in
 # sign-off's order. An endpoint below 3 ps at any corner gets a delay cell
 # where setup keeps 75 ps.
-TOP_TOUCHUP_SETTINGS = TOUCHUP_SETUP_MARGIN=15 TOUCHUP_HOLD_TARGET=3
+#
+# Every signal net but the untouched clock nets is routed again in each
+# round (TOUCHUP_REROUTE=all), since a router start on the read-back top
+# costs as much as the route stage's whole run.
+TOP_TOUCHUP_SETTINGS = TOUCHUP_SETUP_MARGIN=15 TOUCHUP_HOLD_TARGET=3 TOUCHUP_REROUTE=all
 $(eval $(call stage_key,gbdt_cluster,touchup, \
   flow/common/touchup_routed.tcl flow/common/route_retry.tcl flow/common/extract_routed.tcl, \
   route,$(TOP_RESULTS)/5_5_touchup.odb,$(TOP_TOUCHUP_SETTINGS)))

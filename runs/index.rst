@@ -59,6 +59,9 @@ top, release 1.2 build 2        signed off    c1cbe6e  22,667  +9.6 ps     0    
 top, ECO, 1.2 build 2           open          c1cbe6e  n/r     +11.1 ps    0    +5.7 ps FF   0         0            release_1_2
 partition, release 1.3          signed off    a7e164e  n/r     +44.3 ps    0    +13.5 ps FF  0         0            release_1_3
 top, release 1.3 touch-up       failed        a7e164e  n/r     n/r         n/r  n/r          0         1 on a net   release_1_3
+partition, 1.3 rebuild          signed off    a7e164e  n/r     +44.3 ps    0    +13.5 ps FF  0         0            release_1_3
+top, 1.3 rebuild, routed        routed        a7e164e  n/r     -5.6 ps     n/r  +15.0 ps     0         0            release_1_3
+top, 1.3 rebuild touch-up       failed        a7e164e  n/r     n/r         n/r  n/r          0         10 on nets   release_1_3
 ==============================  ============  =======  ======  ==========  ===  ===========  ========  ===========  =========================
 
 The first clean rebuilds ran from a fresh checkout of commit 8f889a7, and
@@ -84,7 +87,10 @@ RTL of commit c1cbe6e: the top was routed at e167f9e, touched up and
 finished at e45942e to b2dfd8c, and signed off with ``--record`` at
 b2dfd8c; the partitions' sign-off ran in the ``make signoff`` of e45942e.
 The top's ECO round of build 2 ran on that base at c910b0c to 1fc293c, at
-0.909 ns. The tree
+0.909 ns. The release 1.3 rebuild ran from an empty build folder on a new
+machine, with ``make signoff`` at 4358e63; the routed top's figures are
+the flow's at global routing, and its touch-up row is that of 4358e63
+(section 4 of its record gives the later runs). The tree
 trials ran in scratch folders from release 1.0's placement. The setup of
 the tree trials is the
 flow's own at global routing. Cell counts are standard cells without taps

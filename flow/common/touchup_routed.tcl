@@ -713,17 +713,16 @@ while {[llength $misses] && $round < $rounds} {
   lassign [routed_violations $routed_names] on_routed elsewhere violating
   say "round $round: router violations on rerouted nets $on_routed, on other wires $elsewhere"
 
-  # A violation that the fixed iterations leave on a net of this round is
-  # retried: the nets that carry one lose their wires and the router runs
-  # again. A split clock leaf kept a V4 cut spacing violation on its trunk
-  # after one optimization iteration. With three, the third lost the access
-  # point of an untouched scan input in each of three runs (DRT-1231), and
-  # every restart of the router took 50 minutes, so each run keeps to two
-  # optimization iterations, as the stage of release 1.2 did. Every signal
-  # net that such a violation names loses its wires, the other net of a
-  # short among them. A resized driver's net kept ten M3 shorts against an
-  # untouched neighbour through three runs of one iteration, the last with
-  # both nets routed again.
+  # A violation that the router leaves on a net of this round is retried:
+  # every signal net that such a violation names loses its wires, the other
+  # net of a short among them, and the router runs again, at most twice.
+  # On the read-back top, with the touched nets alone routed, a split clock
+  # leaf kept a V4 cut spacing violation on its trunk through runs of one
+  # to three optimization iterations, a resized repeater's net kept nine M3
+  # shorts against an untouched neighbour through runs of one and two, and
+  # the router lost the access points of untouched scan inputs in its
+  # iteration 2 (DRT-1231), each restart costing 25 to 50 minutes. The top
+  # therefore routes every signal net again (TOUCHUP_REROUTE = all).
   for {set repeat 1} {$on_routed && $repeat <= $::repeats} {incr repeat} {
     say "round $round: routed again ($repeat) with $::repeat_iterations iterations: $violating"
     foreach name $violating {

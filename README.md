@@ -40,53 +40,56 @@ and passed on a7e164e), but it is not kept, because the sign-off's bench
 reaches the design through its ports only and its gate-level runs have no
 such instance.
 
-Release 1.3 is built from an empty build folder in one clone:
-`make partition-final partition-views` at commit 71a06ac, whose partition
-inputs are those of later commits, then `make signoff` at commit f04e832,
-again at eb9a961 after the top's touch-up stage failed, and again at
-7429e11, which widens the touch-up's setup margin to 15 ps. Its results
-so far:
+Release 1.3 was first built at commits 71a06ac to 7429e11 (record
+"Release 1.3 build", sections 2 and 3). Its top's touch-up stage failed on
+a V4 cut spacing violation of the split clock spine, and its build
+folders were then lost with the machine that held them. It was built
+again from an empty build folder in one clone (record "Release 1.3
+build", section 4): `make partition-final partition-views` at commit
+4bb0546, then `make signoff` at commit 4358e63, again at 82a50c1 and
+again at f92dd34, each after a change to the top's touch-up stage, and
+the touch-up stage of commit 54e2ab0 in a second clone with a copy of
+that build folder. Its results:
 
 - Partition `gbdt_partition`: **SIGNOFF PASS** (28 checks), setup
-  +44.3 ps at SS, hold +13.5 ps at FF, 38.4 mW, and `signoff run
-  --release` gives SIGNOFF PASS.
+  +44.3 ps at SS, hold +13.5 ps at FF, 38.4 mW, inside `make signoff` of
+  4358e63, the same figures as the first build. `signoff run --release`
+  was not run on this build; on the first build it gave SIGNOFF PASS.
 - Partition `gbdt_partition_eco` at 0.909 ns: SIGNOFF OPEN on the frozen
-  'tool:' row only, setup +16.3 ps at SS, hold +13.5 ps at FF.
-- Top `gbdt_cluster`: routed with 0 violations. At global routing only a
-  partition scan input missed setup (-5.6 ps at SS), which the flow's
-  constraints time in one cycle and sign-off's functional mode in two.
-  The touch-up stage of 7429e11 swapped four hold buffers on stream
-  inputs and resized drivers in its first round, and split the
-  partitions' clock leaf in its second. The router left a V4 cut spacing
-  violation between two cuts of the clock spine, where its branches to
-  the driver and the driver's copy leave it at the same point. The retry
-  of that net, with three router iterations, lost the access point of an
-  untouched scan input in its third iteration (DRT-1231) three times, and
-  each loss restarted the router (50 minutes). Its fourth start kept the
-  same violation, and the stage **failed** after 272 minutes. Beside it,
-  the second round ran again from the first round's saved database with
-  the touch-up script of commit 2aff556 (below), in a second clone of the
-  same build, and was still routing when this was written.
+  'tool:' row only, setup +16.3 ps at SS, hold +13.5 ps at FF; tried
+  again on this build (signoff 1.6d) with the same result.
+- Top `gbdt_cluster`: routed with 0 violations (32 minutes), with the
+  same global-route figures as the first build. Its touch-up stage has
+  **not completed**. Its first round (three repeaters and the partitions'
+  clock driver resized, four hold buffers swapped for plain buffers, one
+  delay cell for hold) left nine M3 shorts between the resized repeater
+  `place5960`'s net and an untouched neighbour and one more short, with
+  one router optimization iteration, through retries that routed the
+  nets alone and then with their neighbours. With two iterations a run
+  (commit f92dd34), and with three in a trial beside it, the router lost
+  the access point of an untouched scan input in its third iteration
+  (DRT-1231), as three runs of the first build had, and started again;
+  each start costs about 25 minutes here. The run of f92dd34 was still
+  in its first round, in its third router start, when this was written,
+  and was then stopped. The second round, which
+  splits the partitions' clock leaf and places the copy 3 um aside of
+  the driver's column (commit 0609825), has therefore not run on the
+  top, and the split's offset is tried only on a synthetic block.
 - The top's finishing steps and sign-off, the ECO round of the top, the
   ECO top's sign-off, the own checks, the hand-off SDCs and `make
-  views-check` have not run. `make signoff` skipped them after the
-  touch-up's failure and ran the partitions' sign-off again, with the
-  same verdicts.
+  views-check` have not run on release 1.3.
 
-The touch-up stage of 7429e11 read the SDC before any parasitics. The SDC
-picks the register nearest the mean clock arrival as the reference of the
-port budgets when it is read, and without parasitics that pick lay
-12.0 ps early at SS on this top. The stage's setup and hold figures at
-the ports are off by as much. On the routed database, a timing session
-in the stage's order reads hold -9.5 ps at SS from `m_axis_tready` to
-`u_stream_out.transferred`, and one in the sign-off's order (parasitics,
-then SDC) reads +2.5 ps. Its repairs only shorten stream inputs whose
-hold keeps 10 ps under its own figures, so the error costs margin, not
-hold, on this build. From commit 2aff556 the stage reads the SDC after
-the parasitics, and retries a violating net with one router iteration at
-a time, at most twice. Read in that order, the first round's database
-gives setup +17.6 ps at SS and hold +1.4 ps at FF, so the top's hold
-margin is thin on this build and no stage after routing repairs hold.
+The touch-up stage of those commits routes the nets that it touches into
+the rest of the routed top, read back, and each router run reworks about
+600 to 1,000 violations on wires that it did not route and that sign-off's
+DRC passes. Each run there costs 20 to 25 minutes, about as long as the
+route stage's whole run (32 minutes), and can lose the access point of an
+untouched pin. From commit 54e2ab0 the stage destroys the wires of every
+signal net but the untouched clock nets after each round's repairs on the
+top and routes them again from their guides, to the flow's last router
+iteration. That stage was started on this build in a second clone and
+had not finished its first round when this was written, so it is not
+yet known to route clean.
 
 Release 1.2 is the latest release whose top is laid out and signed off. It lays out
 the RTL of commit c1cbe6e, with the repairs of commits 2229c77 and
@@ -476,8 +479,9 @@ synthesis, floorplan and global placement, failing on an unconstrained
 endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply; `signoff run --early` on the placed partition and on the top's
 synthesized netlist; and the floorplan check with its fault self-test on
-the placed top. It took 40 minutes at commit e74c698, in a fresh clone
-with an empty HOME, beside two top touch-up runs, 38 minutes at commit
+the placed top. It took 22 minutes at commit 4bb0546, in a fresh clone
+with an empty HOME, beside the release 1.3 rebuild's partition, 40
+minutes at commit e74c698, beside two top touch-up runs, 38 minutes at commit
 f04e832, beside the release 1.3 build, 32 minutes at commit
 a084490, mostly alone, 35 minutes at commit
 b2dfd8c, beside the release 1.2 checks, 46 minutes at commit 3c77c08, beside a top build, and

@@ -328,13 +328,54 @@ in the third iteration of its second start, that of
 ``u_broadcast.gen_copy[3].copy_data[88]`` (DRT-1231), as three runs of
 section 2 had; it was stopped at 03:33.
 
+The run of commit f92dd34 lost the same two access points at the same
+iterations, and its third start left the same ten shorts and one
+violation on ``net6173``, whose wires the restart had removed. Its first
+retry with two iterations on those five nets left 12 violations on them,
+and it was stopped at 04:56 in its second.
+
+Commit 54e2ab0 makes the stage destroy, on the top, the wires of every
+signal net but the untouched clock nets after each round's repairs and
+route them again from their guides to the flow's last iteration (12),
+as the route stage does. ``make top-touchup`` of that commit ran in the
+second clone from 04:00, beside the run of f92dd34 until 04:56. Its
+first round made the same changes as that of 4358e63, routed 23,198
+nets again and converged much as the route stage had (7,632 violations
+after the first pass against 7,250, 1,052 after the next against 788, and
+0 after the stubborn tiles), with 0 violations after 48 minutes. Then, in sign-off's order:
+
+.. code-block:: text
+
+   round1  slow    setup WNS    17.6  hold WNS   16.5
+   round1  typical setup WNS   171.7  hold WNS   11.6
+   round1  fast    setup WNS   232.7  hold WNS    1.2
+   round1  slow    slew  place5925/A                                       224.7 (limit 200.0)
+   round1  typical slew  u_partition0/clk                                   61.3 (limit 200.0) clock
+   round1  typical slew  u_partition2/clk                                   60.3 (limit 200.0) clock
+   round1  typical slew  u_partition1/clk                                   60.0 (limit 200.0) clock
+   round1  typical slew  u_partition3/clk                                   58.0 (limit 200.0) clock
+   round1  fast    hold  u_partition1/bcast_data[61]                         1.2
+   round1  fast    hold  u_partition1/bcast_data[141]                        1.6
+   round1  fast    hold  u_stream_in.issue_user[30]$_DFF_P_/D                2.9
+
+Its second round resized ``place5926`` again (BUFx4 to BUFx5) and split
+the partitions' clock leaf: the driver moved to (101.09, 154.17) um and
+its copy ``clkbuf_partition_1_split`` to (104.06, 252.45) um, 3 um aside
+of the driver's column. After the split the two partition inputs read
++61.6 and +62.0 ps of hold without parasitics on the new nets, and
+``issue_user[30]`` got one delay cell (+13.5 ps). The round was routing
+23,200 nets when this was written, and was then stopped with the
+session's other runs, so the stage has written no database.
+
 5 State
 =======
 
-The top's touch-up stage failed on the clock spine's V4 violation in
-both of its runs that reached the second round, and the run of the
-second round in the second clone was still routing when this was
-written. The top's finishing steps, its views and sign-off, its ECO
-round, the ECO top's sign-off, the own checks, the hand-off SDCs and
-``make views-check`` have not run, so release 1.3 is not signed off at
-the top.
+The partition of release 1.3 is signed off on the rebuild. The top is
+routed clean, and its touch-up stage has not written a database in any
+run: with the touched nets alone routed, the router kept shorts on a
+resized repeater's net and lost access points; with every signal net
+routed again (commit 54e2ab0), its first round routed clean and its
+second had not finished. The top's finishing steps, its views and
+sign-off, its ECO round, the ECO top's sign-off, the own checks, the
+hand-off SDCs and ``make views-check`` have not run on release 1.3, so
+release 1.3 is not signed off at the top.

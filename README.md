@@ -48,7 +48,7 @@ again from an empty build folder in one clone (record "Release 1.3
 build", section 4): `make partition-final partition-views` at commit
 4bb0546, then `make signoff` at commit 4358e63, again at 82a50c1 and
 again at f92dd34, each after a change to the top's touch-up stage, and
-the touch-up stage of commit 54e2ab0 in a second clone with a copy of
+`make top-touchup` at commit 54e2ab0 in a second clone with a copy of
 that build folder. Its results:
 
 - Partition `gbdt_partition`: **SIGNOFF PASS** (28 checks), setup
@@ -60,36 +60,42 @@ that build folder. Its results:
   again on this build (signoff 1.6d) with the same result.
 - Top `gbdt_cluster`: routed with 0 violations (32 minutes), with the
   same global-route figures as the first build. Its touch-up stage has
-  **not completed**. Its first round (three repeaters and the partitions'
-  clock driver resized, four hold buffers swapped for plain buffers, one
-  delay cell for hold) left nine M3 shorts between the resized repeater
-  `place5960`'s net and an untouched neighbour and one more short, with
-  one router optimization iteration, through retries that routed the
-  nets alone and then with their neighbours. With two iterations a run
-  (commit f92dd34), and with three in a trial beside it, the router lost
-  the access point of an untouched scan input in its third iteration
-  (DRT-1231), as three runs of the first build had, and started again;
-  each start costs about 25 minutes here. The run of f92dd34 was still
-  in its first round, in its third router start, when this was written,
-  and was then stopped. The second round, which
-  splits the partitions' clock leaf and places the copy 3 um aside of
-  the driver's column (commit 0609825), has therefore not run on the
-  top, and the split's offset is tried only on a synthetic block.
+  **not completed**. With the touched nets alone routed (commits 4358e63
+  to f92dd34), its first round (three repeaters and the partitions' clock
+  driver resized, four hold buffers swapped for plain buffers, one delay
+  cell for hold) left nine M3 shorts between the resized repeater
+  `place5960`'s net and an untouched neighbour and one more short,
+  through runs of one and two router optimization iterations, the last
+  ones with the neighbours routed again. The router also lost the access
+  points of untouched scan inputs (DRT-1231), once in its first
+  iteration and then in its third, as three runs of the first build had,
+  and each start cost about 25 minutes here. Those runs were stopped.
+  The stage of commit 54e2ab0, which routes every signal net again in
+  each round, ran in a second clone with a copy of the build folder. Its
+  first round routed the top with **0 violations** (48 minutes, beside
+  another run) and read setup +17.6 ps at SS and hold +1.2 ps at FF in
+  sign-off's order, with eight pins left to mend: one repeater input's
+  slew (224.7 ps at SS), the four partitions' clock pins at TT (58.0 to
+  61.3 ps, against the stage's 57 ps target) and three endpoints under
+  the 3 ps hold target. Its second round split the partitions'
+  clock leaf with the copy 3 um aside of the driver's column (commit
+  0609825), resized the repeater again and added one delay cell, and was
+  routing when this was written; it was then stopped, so the stage has
+  not produced a database.
 - The top's finishing steps and sign-off, the ECO round of the top, the
   ECO top's sign-off, the own checks, the hand-off SDCs and `make
   views-check` have not run on release 1.3.
 
-The touch-up stage of those commits routes the nets that it touches into
-the rest of the routed top, read back, and each router run reworks about
-600 to 1,000 violations on wires that it did not route and that sign-off's
-DRC passes. Each run there costs 20 to 25 minutes, about as long as the
-route stage's whole run (32 minutes), and can lose the access point of an
-untouched pin. From commit 54e2ab0 the stage destroys the wires of every
-signal net but the untouched clock nets after each round's repairs on the
-top and routes them again from their guides, to the flow's last router
-iteration. That stage was started on this build in a second clone and
-had not finished its first round when this was written, so it is not
-yet known to route clean.
+The touch-up stage of commits 4358e63 to f92dd34 routes the nets that
+it touches into the rest of the routed top, read back, and each router
+run reworks about 600 to 1,000 violations on wires that it did not route
+and that sign-off's DRC passes. Each run there costs 20 to 25 minutes,
+about as long as the route stage's whole run, and can lose the access
+point of an untouched pin. From commit 54e2ab0 the stage destroys the
+wires of every signal net but the untouched clock nets after each
+round's repairs on the top and routes them again from their guides, to
+the flow's last router iteration. Commit dee28dc changes only a comment
+of that stage, but make builds the stage again at it.
 
 Release 1.2 is the latest release whose top is laid out and signed off. It lays out
 the RTL of commit c1cbe6e, with the repairs of commits 2229c77 and

@@ -915,7 +915,13 @@ added and the register mean moves with each one. The gates and leaves are
 trimmed once on placement parasitics and again on global-routing
 parasitics, in a session ahead of the global-routing stage, since the
 routed wires moved a branch by up to 37 ps against the placement
-estimate.
+estimate. At the top, the tree's first net is driven by a BUFx4f repeater
+beside the clock port, and the branch buffers stand at their gates, 80 to
+180 um east of it. A branch whose input lies more than 30 um from that
+net's driver is therefore fed by a BUFx16f beside the driver, which takes
+the long wire: unfed, the far branch inputs have about 0.25 ns of slew at
+SS on placement parasitics, over the Liberty limit of 0.2 ns, and each new
+branch slows every register behind that net.
 
 The partition's clocks are balanced against the top's registers at SS, by
 a chain in the top's trunk, to the max arc of the partition's view, which
@@ -992,9 +998,12 @@ changes the database only where sign-off's limits fail, counts its changes
 against 3% of the instances and routes every signal net again. The top,
 whose whole reroute takes over an hour, passes a touch-up stage instead.
 It reads sign-off's order, parasitics first and then the SDC. It mends
-slew misses (register and macro clock pins at TT against the 60 ps clock
-limit among them) by a stronger driver or a split clock leaf, whose copy
-stands at least 2 um aside of the driver's column, and setup misses
+slew misses by a stronger driver, or by a split clock leaf, whose copy
+stands at least 2 um aside of the driver's column, where a register or
+macro clock pin misses the 60 ps clock limit at TT. Every other pin of a
+clock net, a clock buffer's or a gate's input, is judged at every corner
+against its Liberty limit, as a data pin is; a tree net above the leaves
+is never split. It mends setup misses
 within 15 ps by a plain buffer in place of a hold buffer wherever hold
 keeps 10 ps at every corner. On the top, an endpoint whose hold is under
 3 ps at any corner gets up to two delay cells in front of it while setup

@@ -123,8 +123,11 @@ proc pin_net {pin} {
   return [[sta::sta_to_db_pin $pins] getNet]
 }
 
-# Rows {corner pin limit slew} over the limit less the margin. Clock pins
-# count at the clock corner only, against the clock target.
+# Rows {corner pin limit slew} over the limit less the margin. Register and
+# macro clock pins count at the clock corner only, against the clock
+# target. Every other pin of a clock net, a clock buffer's or a clock gate's
+# input, counts at every corner against its own limit, as a data pin does,
+# since sign-off judges it so.
 proc slew_misses {} {
   set clocks [clock_nets]
   set sinks [clock_sinks]
@@ -140,8 +143,8 @@ proc slew_misses {} {
       lassign $line pin limit slew
       set net [pin_net $pin]
       set on_clock [expr {$net ne "NULL" && [dict exists $clocks [$net getName]]}]
-      if {$on_clock} {
-        if {![dict exists $sinks $pin] || $corner ne $::clock_corner || $slew <= $::clock_target} continue
+      if {$on_clock && [dict exists $sinks $pin]} {
+        if {$corner ne $::clock_corner || $slew <= $::clock_target} continue
       } elseif {$slew <= $limit * (1.0 - $::slew_margin / 100.0)} {
         continue
       }
@@ -457,10 +460,13 @@ proc split_leaf {net driver} {
 }
 
 # One repair for each driver of a pin over its limit: a stronger cell
-# where there is one, else a split leaf for a clock net. A signal driver
-# that is already the strongest of its kind is reported and left.
+# where there is one, else a split leaf where the pin is a register or
+# macro clock pin. Any other driver that is already the strongest of its
+# kind is reported and left; a tree net above the leaves is not split,
+# since its copy would move every register behind the moved loads.
 proc repair {misses} {
   set block [ord::get_db_block]
+  set sinks [clock_sinks]
   set done {}
   set changes 0
   foreach miss $misses {
@@ -499,7 +505,7 @@ proc repair {misses} {
       replace_cell [$inst getName] [lindex [get_lib_cells */$better] 0]
       say "resized [$inst getName]: $master -> $better (for $pin, $slew ps)"
       incr changes
-    } elseif {$on_clock && [split_leaf $net $driver]} {
+    } elseif {$on_clock && [dict exists $sinks $pin] && [split_leaf $net $driver]} {
       dict set done [$inst getName]_split 1
       incr changes
     } else {

@@ -20,6 +20,10 @@ proc estimate_clock_parasitics {} {
   estimate_parasitics -global_routing
 }
 
+# Far gate branches get their feeders before each estimate, those that the
+# first trim made among them.
+source $::env(PROJECT_DIR)/flow/gbdt_cluster/branch_feeders.tcl
+
 # A tap far from its pin drives a long wire whose delay moves with every
 # reroute (a score FIFO gate 108 um from its leaf buffer came out 45 ps
 # late). Each micron counts as 0.3 ps, and a tap later than wanted counts

@@ -6,6 +6,7 @@ source $::env(PROJECT_DIR)/scripts/scan/order_chains_by_leaf.tcl
 source $::env(PROJECT_DIR)/flow/common/relocate_clock_buffers.tcl
 source $::env(PROJECT_DIR)/flow/common/clock_keepout.tcl
 source $::env(PROJECT_DIR)/flow/common/clock_taps.tcl
+source $::env(PROJECT_DIR)/flow/gbdt_cluster/branch_feeders.tcl
 source $::env(PROJECT_DIR)/flow/common/balance_gates.tcl
 
 set db [ord::get_db]

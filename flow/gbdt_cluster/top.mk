@@ -124,7 +124,8 @@ $(eval $(call stage_key,gbdt_cluster,cts, \
   flow/gbdt_cluster/detach_clocks.tcl flow/common/clock_taps.tcl flow/common/balance_gates.tcl \
   flow/common/relocate_clock_buffers.tcl scripts/scan/order_chains_by_leaf.tcl \
   flow/common/clock_tree_procs.tcl flow/common/clock_keepout.tcl \
-  flow/gbdt_cluster/cts_done.tcl flow/common/set_rc.tcl $(wildcard $(TOP_VIEWS)/gbdt_partition_*.lib), \
+  flow/gbdt_cluster/cts_done.tcl flow/gbdt_cluster/branch_feeders.tcl flow/common/set_rc.tcl \
+  $(wildcard $(TOP_VIEWS)/gbdt_partition_*.lib), \
   place,$(TOP_RESULTS)/4_cts.odb))
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.key
@@ -141,7 +142,8 @@ top-cts: $(TOP_STAMPS)/cts.done
 
 $(eval $(call stage_key,gbdt_cluster,global_route, \
   flow/gbdt_cluster/global_route_start.tcl flow/common/balance_after_global_route.tcl \
-  flow/common/balance_gates.tcl flow/common/clock_tree_procs.tcl flow/gbdt_cluster/balance_trunk.tcl, \
+  flow/common/balance_gates.tcl flow/common/clock_tree_procs.tcl flow/gbdt_cluster/balance_trunk.tcl \
+  flow/gbdt_cluster/branch_feeders.tcl, \
   cts,$(TOP_RESULTS)/5_1_grt.odb))
 
 $(TOP_STAMPS)/global_route.done: $(TOP_STAMPS)/global_route.key

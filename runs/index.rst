@@ -62,6 +62,8 @@ top, release 1.3 touch-up       failed        a7e164e  n/r     n/r         n/r  
 partition, 1.3 rebuild          signed off    a7e164e  n/r     +44.3 ps    0    +13.5 ps FF  0         0            release_1_3
 top, 1.3 rebuild, routed        routed        a7e164e  n/r     -5.6 ps     n/r  +15.0 ps     0         0            release_1_3
 top, 1.3 rebuild touch-up       failed        a7e164e  n/r     n/r         n/r  n/r          0         10 on nets   release_1_3
+partition, 1.3 build b4ccce4    signed off    a7e164e  n/r     +44.3 ps    0    +13.5 ps FF  0         0            release_1_3
+top, 1.3 build b4ccce4          failed        a7e164e  n/r     +20.1 ps    0    -0.5 ps FF   0         0            release_1_3
 ==============================  ============  =======  ======  ==========  ===  ===========  ========  ===========  =========================
 
 The first clean rebuilds ran from a fresh checkout of commit 8f889a7, and

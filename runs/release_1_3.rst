@@ -367,15 +367,174 @@ of the driver's column. After the split the two partition inputs read
 23,200 nets when this was written, and was then stopped with the
 session's other runs, so the stage has written no database.
 
-5 State
+6 Gate branch feeders
+=====================
+
+Sign-off of the top of commit 16360c7, built by ``make signoff`` from a
+clean checkout on two other machines, failed the electrical check at both
+revisions on the inputs of two gate branch buffers, ``clkbuf_branch_2/A``
+(0.2388 ns at SS, 0.2268 at TT, 0.2241 at FF) and ``clkbuf_branch_0/A``
+(0.222, 0.2088 and 0.205 ns), against the Liberty limit of 0.2 ns, with
+three more electrical items not listed, and the record check on the cell
+area (3,895.7 um2 against the recorded 3,776.4, 3,901.8 against 3,782.3
+on the ECO top).
+
+6.1 Cause
+---------
+
+A gate that the trim finds late on the earliest fitting tap gets a
+branch buffer of its own (``balance_gates.tcl``), a BUFx16f placed at the
+gate, whose input hangs on the register tree's first net. At the top,
+that net is the output of a BUFx4f repeater (``wire*``, SLVT) beside the
+clock port at the west edge, which the flow's repair put on the trunk
+ahead of the tree's root buffer. A top built on the early abstract (the
+partition's clock-tree database) at commit 16360c7 has three branches
+there, ``clkbuf_branch_0``, ``_1`` and ``_2``, at 158.5, 81.2 and
+183.0 um from that repeater, whose net then carries about 420 um of wire.
+On placement parasitics their inputs read, at SS:
+
+=====================  =========  ==============================
+Pin                    Unfed      Fed from a BUFx16f beside the
+                                  repeater
+=====================  =========  ==============================
+``clkbuf_branch_2/A``  257.2 ps   154.9 ps
+``clkbuf_branch_0/A``  249.0 ps   120.9 ps
+``clkbuf_branch_1/A``  203.4 ps   43.9 ps
+feeder inputs          n/a        49.9 ps
+=====================  =========  ==============================
+
+The branch ordering and distances match the failing pins. The touch-up
+stage judged a clock-net pin only if it was a register or macro clock
+pin, against the 60 ps clock target at TT, and skipped every other pin
+of a clock net, so it never reported these inputs.
+
+6.2 Change
+----------
+
+Commit b4ccce4 gives each gate branch whose input lies more than 30 um
+from its input net's driver a BUFx16f feeder (``clkbuf_branch_feed_N``)
+beside that driver, before every estimate of the top's trim at the tree
+and again on the guides (``flow/gbdt_cluster/branch_feeders.tcl``). The
+partition's flow is unchanged: its one branch stands 58.5 um from a
+BUFx6f port buffer and passes sign-off. On the early-abstract top, the
+tree's trim with feeders made one branch (``clkbuf_branch_0``, fed, 159
+um), the trim on the guides ended 10.5 ps off with 0 changes, and the
+fed branch input read 117.9 ps at SS on the guides.
+
+The touch-up stage now judges every clock-net pin that is not a register
+or macro clock pin at every corner against its Liberty limit, as it
+judges a data pin, resizes its driver where it can, and never splits a
+tree net above the leaves. Run on the early-abstract top's global-route
+database with the margin raised to 50% as a probe, it listed
+``clkbuf_branch_0/A`` (117.9 ps), ``clkbuf_0_pclk/A`` (177.2 ps) and the
+``pclk`` port (168.9 ps); at the stage's 2% margin none of them is over.
+
+6.3 Build
+---------
+
+``make partition-final partition-views`` of commit 16360c7 built the
+partition in a fresh clone with an empty build folder from 00:18 to
+01:31, and ``make signoff`` of commit b4ccce4 then ran in that clone from
+01:31, with the partition's stages current. ``signoff run`` gives SIGNOFF
+PASS on ``gbdt_partition`` (setup +44.3 ps at SS, hold +13.5 ps at FF,
+38.4 mW, cell area 4,071.9 um2) and SIGNOFF OPEN on ``gbdt_partition_eco``
+on the frozen 'tool:' row only (setup +16.3 ps, hold +13.5 ps at
+0.909 ns, 39.1 mW), the figures of sections 3 and 4.
+
+The top of the real partition views creates **no** gate branch in this
+build: the trim at the tree ended 32.4 ps off after eight rounds, the
+trim on the guides 31.5 ps off with 0 changes, and neither made a
+branch, so no feeder was placed. The same clock-tree and global-route
+stages run at commit 16360c7 on a copy of this build's placed top gave
+the same logs and the same global-route report (worst setup -43.0 ps at
+SS on ``s_axis_tuser[30]``, 436 hold buffers), so the branches of the
+failing builds came from a placement or tree that this machine did not
+produce, and the feeders are not exercised on this build.
+
+=============  =====  ===================================================
+Stage          Done   Note
+=============  =====  ===================================================
+synthesis      01:32
+floorplan      01:33
+global place   01:37
+placement      01:39
+clock tree     01:44  trim 32.4 ps off after eight rounds, no branch
+global route   01:59  trunk ends on ``clkbuf_trunk_0`` with three
+                      partition lead stages; 436 hold buffers
+route          02:38  39 minutes on 8 threads, 0 violations
+touch-up       04:25  two rounds, every signal net routed again, 0 router
+                      violations in each; 5 pins over at the end
+final          04:29
+=============  =====  ===================================================
+
+The touch-up stage read, in sign-off's order:
+
+.. code-block:: text
+
+   before  slow    setup WNS   -18.3  hold WNS    2.4
+   before  fast    setup WNS   234.0  hold WNS    2.1
+   before: 16 pins over
+   round1  slow    setup WNS    20.9  hold WNS   18.7
+   round1  fast    setup WNS   232.1  hold WNS    1.2
+   round1: 9 pins over
+   round2  slow    setup WNS    21.0  hold WNS   18.6
+   round2  fast    setup WNS   231.9  hold WNS   -0.5
+   round2  slow    slew  place5925/A                                       221.4 (limit 200.0)
+   round2  fast    hold  u_partition1/bcast_data[141]                       -0.5
+   round2  fast    hold  u_partition1/bcast_data[61]                        -0.5
+   round2: 5 pins over
+
+Its first round resized three repeaters and the partitions' clock driver
+(BUFx16f to BUFx24), swapped four stream inputs' hold buffers for plain
+buffers and put one delay cell in front of ``u_stream_out.transferred``
+(hold +2.4 to +13.4 ps), the repairs of section 4. No clock-net pin other
+than the partitions' clock pins was over. Its second round resized
+``place5926`` again (BUFx4 to BUFx5) for ``place5925/A`` (224.7 ps at SS)
+and split the partitions' clock leaf, whose pins were 58.2 to 61.7 ps at
+TT. It then read the hold of ``u_partition1/bcast_data[141]`` and
+``[61]``, +1.2 and +1.3 ps after the first round, as +61.7 and +61.8 ps,
+with the split's nets not yet routed, so it put no delay cell there;
+routed, they read -0.5 ps at FF. The slew at ``place5925/A`` fell only
+from 239.5 to 221.4 ps over three driver sizes, so it is the wire's, and
+the stage has no repeater repair. The stage's two rounds were used up.
+
+``signoff run`` on the top in ``make signoff`` ran from 04:40 to 05:00
+and gives SIGNOFF FAIL on two checks, 27 passing (DRC, LVS, equivalence,
+gate-level simulation, power, drop, levels and the record among them):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed
+           fail slew/func/SS: 1 pins over; worst place5925/A 0.2214 ns (at most 0.2)
+           fail slew/func/TT: 1 pins over; worst place5925/A 0.209 ns (at most 0.2)
+           fail slew/func/FF: 1 pins over; worst place5925/A 0.2025 ns (at most 0.2)
+           (and the same three in the shift mode)
+   FAIL  slack        40 of 42 items passed
+           fail hold/func/FF: -0.000533 ns (at least 0), u_broadcast.gen_copy[1].copy_data[141]$_DFF_P_/QN
+                to u_partition1/bcast_data[141]; 2 of 13670 endpoints miss, by 0.001042 ns in all
+           (and the same in the shift mode)
+   PASS  record       17 of 17 items passed
+   figures: bench_batch_cycles=129 synth_cells=17363 cell_area_um2=3827.3 wire_length_um=2.4679e+05
+            power_mw=177.43 period_ns=0.937 setup_slack_ns=0.020109 hold_slack_ns=-0.000533
+   SIGNOFF FAIL gbdt_cluster (not signed off): 27 passed; failed: slack, electrical
+
+Both failing checks are listed in signoff/pending with their figures.
+``signoff run --only electrical,slack`` with those rows gives both OPEN.
+The cell area is 3,827.3 um2, within 2% of the recorded 3,776.4, so
+runs/signoff.csv is unchanged; the failing builds' 3,895.7 um2 is 1.8%
+over this build's.
+
+The top's ECO round (``make top-eco``) started at 04:40 and was stopped
+four minutes in, since with its whole reroute and touch-up it could not
+end within the session; the ECO top, its sign-off and own checks, the
+hand-off SDCs and ``make views-check`` did not run.
+
+7 State
 =======
 
-The partition of release 1.3 is signed off on the rebuild. The top is
-routed clean, and its touch-up stage has not written a database in any
-run: with the touched nets alone routed, the router kept shorts on a
-resized repeater's net and lost access points; with every signal net
-routed again (commit 54e2ab0), its first round routed clean and its
-second had not finished. The top's finishing steps, its views and
-sign-off, its ECO round, the ECO top's sign-off, the own checks, the
-hand-off SDCs and ``make views-check`` have not run on release 1.3, so
-release 1.3 is not signed off at the top.
+The partition of release 1.3 is signed off, and its ECO revision is open
+on the frozen 'tool:' row only. The top of the build of section 6 fails
+sign-off on the slew of one repeater input and on 0.5 ps of hold at FF on
+two partition inputs, both listed in signoff/pending, and passes every
+other check. The ECO revision's top is not built. Release 1.3 is
+therefore not signed off at the top.

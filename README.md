@@ -19,9 +19,10 @@ west end, the ID FIFO register file at the east end, the monitor keep-out
 
 ## Status
 
-The RTL at the head of this repository is that of commit a7e164e, and
-its layout, release 1.3, was not finished when this was written (record
-"Release 1.3 build"). Commit a7e164e changed stream_in and stream_out
+The RTL at the head of this repository is that of commit a7e164e. Its
+layout, release 1.3, is built at the base revision and not signed off at
+the top, and its ECO revision's top is not built (record "Release 1.3
+build", below). Commit a7e164e changed stream_in and stream_out
 after release 1.2. A beat that either stream port takes at the `clk` edge
 at which the core reset's delay chain first samples `rst_n` low met a low
 `s_axis_tready` or `m_axis_tvalid`, so it is now voided in the next
@@ -40,62 +41,55 @@ and passed on a7e164e), but it is not kept, because the sign-off's bench
 reaches the design through its ports only and its gate-level runs have no
 such instance.
 
-Release 1.3 was first built at commits 71a06ac to 7429e11 (record
-"Release 1.3 build", sections 2 and 3). Its top's touch-up stage failed on
-a V4 cut spacing violation of the split clock spine, and its build
-folders were then lost with the machine that held them. It was built
-again from an empty build folder in one clone (record "Release 1.3
-build", section 4): `make partition-final partition-views` at commit
-4bb0546, then `make signoff` at commit 4358e63, again at 82a50c1 and
-again at f92dd34, each after a change to the top's touch-up stage, and
-`make top-touchup` at commit 54e2ab0 in a second clone with a copy of
-that build folder. Its results:
+Release 1.3 is built from an empty build folder in one clone (record
+"Release 1.3 build", section 6): `make partition-final partition-views`
+at commit 16360c7, then `make signoff` at commit b4ccce4. Commit b4ccce4
+changes only the top's flow: a gate branch of the top's clock tree whose
+input lies more than 30 um from its tap net's driver gets a BUFx16f
+feeder beside that driver, and the touch-up stage judges every clock-net
+pin that is no register or macro clock pin at every corner against its
+Liberty limit. Its results:
 
 - Partition `gbdt_partition`: **SIGNOFF PASS** (28 checks), setup
-  +44.3 ps at SS, hold +13.5 ps at FF, 38.4 mW, inside `make signoff` of
-  4358e63, the same figures as the first build. `signoff run --release`
-  was not run on this build; on the first build it gave SIGNOFF PASS.
+  +44.3 ps at SS, hold +13.5 ps at FF, 38.4 mW, cell area 4,071.9 um2.
+  `signoff run --release` was not run on this build.
 - Partition `gbdt_partition_eco` at 0.909 ns: SIGNOFF OPEN on the frozen
-  'tool:' row only, setup +16.3 ps at SS, hold +13.5 ps at FF; tried
-  again on this build (signoff 1.6d) with the same result.
-- Top `gbdt_cluster`: routed with 0 violations (32 minutes), with the
-  same global-route figures as the first build. Its touch-up stage has
-  **not completed**. With the touched nets alone routed (commits 4358e63
-  to f92dd34), its first round (three repeaters and the partitions' clock
-  driver resized, four hold buffers swapped for plain buffers, one delay
-  cell for hold) left nine M3 shorts between the resized repeater
-  `place5960`'s net and an untouched neighbour and one more short,
-  through runs of one and two router optimization iterations, the last
-  ones with the neighbours routed again. The router also lost the access
-  points of untouched scan inputs (DRT-1231), once in its first
-  iteration and then in its third, as three runs of the first build had,
-  and each start cost about 25 minutes here. Those runs were stopped.
-  The stage of commit 54e2ab0, which routes every signal net again in
-  each round, ran in a second clone with a copy of the build folder. Its
-  first round routed the top with **0 violations** (48 minutes, beside
-  another run) and read setup +17.6 ps at SS and hold +1.2 ps at FF in
-  sign-off's order, with eight pins left to mend: one repeater input's
-  slew (224.7 ps at SS), the four partitions' clock pins at TT (58.0 to
-  61.3 ps, against the stage's 57 ps target) and three endpoints under
-  the 3 ps hold target. Its second round split the partitions'
-  clock leaf with the copy 3 um aside of the driver's column (commit
-  0609825), resized the repeater again and added one delay cell, and was
-  routing when this was written; it was then stopped, so the stage has
-  not produced a database.
-- The top's finishing steps and sign-off, the ECO round of the top, the
-  ECO top's sign-off, the own checks, the hand-off SDCs and `make
-  views-check` have not run on release 1.3.
-
-The touch-up stage of commits 4358e63 to f92dd34 routes the nets that
-it touches into the rest of the routed top, read back, and each router
-run reworks about 600 to 1,000 violations on wires that it did not route
-and that sign-off's DRC passes. Each run there costs 20 to 25 minutes,
-about as long as the route stage's whole run, and can lose the access
-point of an untouched pin. From commit 54e2ab0 the stage destroys the
-wires of every signal net but the untouched clock nets after each
-round's repairs on the top and routes them again from their guides, to
-the flow's last router iteration. Commit dee28dc changes only a comment
-of that stage, but make builds the stage again at it.
+  'tool:' row only, setup +16.3 ps at SS, hold +13.5 ps at FF, 39.1 mW.
+- Top `gbdt_cluster`: routed with 0 violations (39 minutes on 8
+  threads); the touch-up stage ran its two rounds, each routing every
+  signal net again with 0 router violations (about 45 minutes a round),
+  and left 5 pins over. `signoff run` in `make signoff`
+  gives **SIGNOFF FAIL** on two checks, now listed in signoff/pending:
+  the electrical check, on one repeater input, `place5925/A`, at
+  0.2214 ns at SS, 0.209 at TT and 0.2025 at FF in both modes (limit
+  0.2 ns), and the slack check, on hold at FF in both modes, -0.5 ps on
+  `u_partition1/bcast_data[141]` and `[61]`. The other 27 checks pass,
+  DRC, LVS, equivalence, gate-level simulation, drop and the record among
+  them: setup +20.1 ps at SS, 177.4 mW, cell area 3,827.3 um2 (recorded
+  3,776.4, within 2%). `signoff run --only electrical,slack` with the
+  pending rows gives both checks OPEN; a whole run with them was not
+  made.
+  The touch-up resized the repeater's driver from BUFx3 to BUFx5, but the
+  slew is the routed wire's, and the stage has no repeater repair. Its
+  second round split the partitions' clock leaf and then read the hold of
+  those two pins, +1.2 and +1.3 ps after the first round, on the split's
+  unrouted nets, as +61.7 ps, so it added no delay cell there.
+- The top's tree in this build has no gate branch, so the pins that
+  failed sign-off in builds of commit 16360c7 on other machines
+  (`clkbuf_branch_0/A` and `clkbuf_branch_2/A`, 0.222 and 0.239 ns at
+  SS) do not exist in it, and its feeders were not exercised. The same
+  clock-tree and global-route stages run at commit 16360c7 on this
+  build's placement also made no branch. A top built at commit 16360c7
+  on the early abstract of the partition has such branches, 158.5 and
+  183.0 um from the BUFx4f repeater that drives the tree's first net;
+  with feeders their inputs read 120.9 and 154.9 ps at SS on placement
+  parasitics, against 249.0 and 257.2 ps unfed.
+- Top `gbdt_cluster_eco`: **not built** on release 1.3. Its ECO round
+  was stopped four minutes in, since it could not end within this
+  session. The ECO top's sign-off, `make signoff-own-eco`, the hand-off
+  SDCs and `make views-check` have not run on release 1.3.
+- The base's own checks (`make signoff-own`) were running on this build
+  when this was written.
 
 Release 1.2 is the latest release whose top is laid out and signed off. It lays out
 the RTL of commit c1cbe6e, with the repairs of commits 2229c77 and

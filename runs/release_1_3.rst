@@ -524,6 +524,23 @@ The cell area is 3,827.3 um2, within 2% of the recorded 3,776.4, so
 runs/signoff.csv is unchanged; the failing builds' 3,895.7 um2 is 1.8%
 over this build's.
 
+The base's own checks ran from 05:00 to 05:25. The scan flush, the
+isolation proof at both levels, the four-state check, the reset window
+(17,506 trials in two delay draws, none mixed), the counts (110,868
+placed cells, 2,601 hold buffers at the top and 3,580 in the partition,
+SLVT 5.21% and 2.93%) and the floorplan check pass. Flat timing fails:
+
+.. code-block:: text
+
+   mode   corner  setup WNS    setup TNS   hold WNS     hold TNS  (ps)
+   func   SS            7.4          0.0       23.9          0.0
+   func   FF          205.9          0.0       -2.0         -3.5
+   shift  SS         3489.4          0.0       33.7          0.0
+   shift  FF         4873.7          0.0       13.5          0.0
+
+Its two misses end on ``u_partition1/bcast_data_q[61]`` (-2.0 ps) and
+``[141]`` (-1.5 ps), behind the partition pins of the top's hold miss.
+
 The top's ECO round (``make top-eco``) started at 04:40 and was stopped
 four minutes in, since with its whole reroute and touch-up it could not
 end within the session; the ECO top, its sign-off and own checks, the

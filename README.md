@@ -88,8 +88,14 @@ Liberty limit. Its results:
   was stopped four minutes in, since it could not end within this
   session. The ECO top's sign-off, `make signoff-own-eco`, the hand-off
   SDCs and `make views-check` have not run on release 1.3.
-- The base's own checks (`make signoff-own`) were running on this build
-  when this was written.
+- The base's own checks (`make signoff-own`) ran on this build. The scan
+  flush (36 chains), the isolation proof at both levels, `own-xcheck`,
+  `own-reset-window` (17,506 trials, none mixed), the counts (110,868
+  placed cells, SLVT 5.21% in the partition and 2.93% at the top) and
+  the floorplan check pass. `own-flat-timing` **fails** on hold at FF,
+  -2.0 ps on `u_partition1/bcast_data_q[61]` and -1.5 ps on `[141]`,
+  the top's two hold misses read across the hierarchy (setup +7.4 ps at
+  SS); it is listed in signoff/pending.
 
 Release 1.2 is the latest release whose top is laid out and signed off. It lays out
 the RTL of commit c1cbe6e, with the repairs of commits 2229c77 and

@@ -20,11 +20,10 @@ ECO_PARTITION_VIEWS = $(CURDIR)/$(PARTITION_ECO)/views
 ECO_SETTINGS = FIX_INPUT_DB=base_6_final.odb FIX_OUTPUT_DB=5_4_eco.odb \
   FIX_REPAIR_SETUP=1 FIX_SETUP_MARGIN=10 FIX_SETUP_SEQUENCE=vt_swap,sizeup,buffer
 
-# The touch-up after the round mends setup within 5 ps, as on the base. A
-# wider margin swaps hold buffers on paths that already meet timing, and
-# every swap reroutes wires beside untouched pins, which its two router
-# iterations may leave with violations.
-ECO_TOUCHUP_SETTINGS = TOUCHUP_SETUP_MARGIN=5
+# The touch-up after the round mends setup within 5 ps; a wider margin
+# swaps hold buffers on paths that already meet timing. Hold, the rounds
+# and the whole reroute of each round are as on the base top.
+ECO_TOUCHUP_SETTINGS = TOUCHUP_SETUP_MARGIN=5 TOUCHUP_HOLD_TARGET=5 TOUCHUP_ROUNDS=3 TOUCHUP_REROUTE=all
 
 # ============================================================================
 # Stage keys

@@ -25,6 +25,8 @@ set hold_margin   [setting TOUCHUP_HOLD_MARGIN 10]
 set swap_cell     [setting TOUCHUP_HOLD_SWAP_CELL BUFx2_ASAP7_75t_R]
 set hold_target   [setting TOUCHUP_HOLD_TARGET none]
 set delay_cell    [setting TOUCHUP_HOLD_DELAY_CELL HB1xp67_ASAP7_75t_R]
+set repeater_cell [setting TOUCHUP_REPEATER_CELL BUFx4f_ASAP7_75t_L]
+set repeater_distance [setting TOUCHUP_REPEATER_DISTANCE 60]
 set rounds        [setting TOUCHUP_ROUNDS 2]
 set iterations    [setting TOUCHUP_ROUTE_ITERATIONS 2]
 set repeat_iterations [setting TOUCHUP_REPEAT_ITERATIONS 2]
@@ -40,7 +42,7 @@ proc say {text} {
 say "input $input_db, output $output_db, constraints $constraints"
 say "slew margin $slew_margin%, clock slew $clock_limit ps at $clock_corner less $clock_margin%,\
   setup margin $setup_margin ps, hold margin $hold_margin ps, hold target $hold_target ps,\
-  at most $rounds rounds"
+  repeater $repeater_cell beyond $repeater_distance um, at most $rounds rounds"
 
 # ============================================================================
 # Database
@@ -459,17 +461,57 @@ proc split_leaf {net driver} {
   return 1
 }
 
-# One repair for each driver of a pin over its limit: a stronger cell
-# where there is one, else a split leaf where the pin is a register or
-# macro clock pin. Any other driver that is already the strongest of its
-# kind is reported and left; a tree net above the leaves is not split,
-# since its copy would move every register behind the moved loads.
+# A data pin whose slew comes from a long routed wire gets a repeater
+# halfway along the straight line from its driver, driving that pin alone.
+# A stronger driver does not mend such a wire: the wire's own resistance
+# sets the slew at its far end. Returns 1 if a repeater was added.
+proc add_repeater {pin driver} {
+  set pins [get_pins -quiet $pin]
+  if {![llength $pins]} {
+    return 0
+  }
+  lassign [iterm_point $driver] dx dy
+  lassign [iterm_point [sta::sta_to_db_pin $pins]] px py
+  set distance [expr {(abs($dx - $px) + abs($dy - $py)) / double($::dbu)}]
+  if {$distance <= $::repeater_distance} {
+    return 0
+  }
+  set x [expr {($dx + $px) / 2.0 / $::dbu}]
+  set y [expr {($dy + $py) / 2.0 / $::dbu}]
+  insert_buffer -buffer_cell $::repeater_cell -load_pins $pins -location [list $x $y] \
+    -buffer_name touchup_repeater -net_name touchup_repeater_net
+  say [format "repeater %s for %s, %.1f um from its driver %s, at (%.1f, %.1f)" $::repeater_cell \
+    $pin $distance [[$driver getInst] getName] $x $y]
+  return 1
+}
+
+# Hold misses come first, then setup misses, then slew misses: every
+# timing figure is read on the extracted routing, before any clock change
+# of the round. A net that a repair creates has no parasitics until the
+# next round routes it, so a hold figure read after a clock leaf is split
+# is not that of the layout.
+#
+# One repair for each driver of a pin over its slew limit: a repeater where
+# the pin is a data pin more than TOUCHUP_REPEATER_DISTANCE from its
+# driver, else a stronger cell where there is one, else a split leaf where
+# the pin is a register or macro clock pin. Any other driver that is
+# already the strongest of its kind is reported and left; a tree net above
+# the leaves is not split, since its copy would move every register behind
+# the moved loads.
 proc repair {misses} {
   set block [ord::get_db_block]
   set sinks [clock_sinks]
   set done {}
   set changes 0
-  foreach miss $misses {
+  set ordered {}
+  foreach kind {hold setup slew} {
+    foreach miss $misses {
+      if {[lindex $miss 0] eq $kind} {
+        lappend ordered $miss
+      }
+    }
+  }
+  foreach miss $ordered {
     if {[lindex $miss 0] eq "setup"} {
       lassign $miss kind corner pin slack
       for {set swap 0} {$swap < 3 && [endpoint_slack $pin max $corner] < $::setup_margin} {incr swap} {
@@ -497,6 +539,13 @@ proc repair {misses} {
       continue
     }
     set inst [$driver getInst]
+    if {!$on_clock} {
+      if {![dict exists $done repeater:$pin]} {
+        dict set done repeater:$pin [add_repeater $pin $driver]
+        incr changes [dict get $done repeater:$pin]
+      }
+      if {[dict get $done repeater:$pin]} continue
+    }
     if {[dict exists $done [$inst getName]]} continue
     dict set done [$inst getName] 1
     set master [[$inst getMaster] getName]

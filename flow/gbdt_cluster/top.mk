@@ -167,31 +167,31 @@ top-route: $(TOP_STAMPS)/route.done
 # Top repairs on the routed database
 # ============================================================================
 
-# Misses at sign-off's limits on the routed database are repaired here:
-# slew, with clock pins at the typical corner against sign-off's clock
-# limit, by stronger drivers or a split clock leaf, and setup by plain
-# buffers in place of hold buffers where hold keeps its margin. Only the
-# nets that the repairs touch are routed again. The result replaces
-# 5_route.odb, which the stock finishing steps read. The repair stage of
-# fix_routed.tcl serves the top's ECO round only, since its whole reroute
-# took 81 minutes on the top.
+# Misses at sign-off's limits on the routed database are repaired here, in
+# at most three rounds, each ending with the whole design routed again and
+# extracted: hold below the target by delay cells, setup by plain buffers
+# in place of hold buffers where hold keeps its margin, slew on a data pin
+# far from its driver by a repeater halfway along, other slew by stronger
+# drivers or, at a register or macro clock pin, judged at the typical
+# corner against sign-off's clock limit, by a split clock leaf. The result
+# replaces 5_route.odb, which the stock finishing steps read. The repair
+# stage of fix_routed.tcl serves the top's ECO round only.
 #
 # The setup margin is 15 ps. The stream inputs' budgets refer to the mean
 # clock arrival of the registers. Sign-off and the flow time the partitions
 # by their views, flat timing counts the partitions' registers as well, and
-# that mean lay 10.1 ps later at SS in flat timing of release 1.2, where an
-# input that kept 5 ps here missed by 0.6 ps. 15 ps keeps the input paths
-# through hold buffers met under both references.
+# that mean lies up to about 10 ps later at SS in flat timing. 15 ps keeps
+# the input paths through hold buffers met under both references.
 #
-# The hold target is 3 ps. No stage after routing repaired hold on the top,
-# and the first round of release 1.3's touch-up left +1.4 ps at FF in
-# sign-off's order. An endpoint below 3 ps at any corner gets a delay cell
-# where setup keeps 75 ps.
+# The hold target is 5 ps. Flat timing reads hold at the partitions' inputs
+# about 1.5 ps worse at FF than sign-off, which times the partitions by
+# their views, and each round's routing moves hold by a few ps. An endpoint
+# below 5 ps at any corner gets a delay cell where setup keeps 75 ps.
 #
 # Every signal net but the untouched clock nets is routed again in each
 # round (TOUCHUP_REROUTE=all), since a router start on the read-back top
 # costs as much as the route stage's whole run.
-TOP_TOUCHUP_SETTINGS = TOUCHUP_SETUP_MARGIN=15 TOUCHUP_HOLD_TARGET=3 TOUCHUP_REROUTE=all
+TOP_TOUCHUP_SETTINGS = TOUCHUP_SETUP_MARGIN=15 TOUCHUP_HOLD_TARGET=5 TOUCHUP_ROUNDS=3 TOUCHUP_REROUTE=all
 $(eval $(call stage_key,gbdt_cluster,touchup, \
   flow/common/touchup_routed.tcl flow/common/route_retry.tcl flow/common/extract_routed.tcl, \
   route,$(TOP_RESULTS)/5_5_touchup.odb,$(TOP_TOUCHUP_SETTINGS)))

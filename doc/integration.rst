@@ -128,8 +128,9 @@ the rest of a cut document ends as a malformed document.
 The core leaves reset 16 ``clk`` cycles after ``rst_n`` rises, and
 ``s_axis_tready`` rises only once the configuration has been reloaded, at
 most eight ``pclk`` cycles after ``rst_n`` rises while ``presetn`` is
-high. ``STATUS[0]`` reads 1 from the moment ``rst_n`` falls until that
-reload has completed, and can still read 1 for up to five ``pclk`` cycles
+high, or nine when the reload starts late (port interface, section 7.3).
+``STATUS[0]`` reads 1 from the moment ``rst_n`` falls until that reload
+has completed, and can still read 1 for up to five ``pclk`` cycles
 after ``s_axis_tready`` rises.
 
 The clock tree of the cluster starts at the ``clk`` and ``pclk`` pins, and

@@ -225,7 +225,8 @@ low together, and can be dropped when one of them rises less than two
 After ``rst_n`` rises the block stays in reset for 16 further ``clk``
 cycles, reloads its copy of the configuration from the APB registers, and
 only then raises ``s_axis_tready``. While ``presetn`` is high,
-``s_axis_tready`` rises at most eight ``pclk`` cycles after ``rst_n`` rises.
+``s_axis_tready`` rises at most eight ``pclk`` cycles after ``rst_n`` rises,
+or nine when the reload starts late (section 7.3).
 If ``presetn`` is low when the stretched reset ends, the reload, and with it
 ``s_axis_tready``, waits until ``presetn`` has risen, and ``s_axis_tready``
 then rises at most seven ``pclk`` cycles after ``presetn`` rises. The
@@ -325,9 +326,11 @@ with a mix of the two.
 A core access reaches the clock crossing at the fourth ``pclk`` edge after
 the edge that ends its setup phase, or at the eighth after ``presetn`` rises
 if that is later. The reload starts at the sixth ``pclk`` edge after
-``presetn`` rises or the fifth after ``rst_n`` rises, whichever is later. An
-access that arrives after the reload has started waits for it, and it
-completes normally in spite of a core reset in two cases:
+``presetn`` rises or the fifth after ``rst_n`` rises, whichever is later.
+When ``rst_n`` falls in the ``pclk`` cycle after a reload has started, the
+next reload can start as late as the eighth ``pclk`` edge after ``rst_n``
+rises. An access that arrives after the reload has started waits for it,
+and it completes normally in spite of a core reset in two cases:
 
 - The access was started before the register block left an APB reset, at
   the fourth ``pclk`` edge after ``presetn`` rises, and ``rst_n`` has risen

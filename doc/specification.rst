@@ -997,20 +997,25 @@ the partition passes a repair stage on sign-off's extraction, which
 changes the database only where sign-off's limits fail, counts its changes
 against 3% of the instances and routes every signal net again. The top,
 whose whole reroute takes over an hour, passes a touch-up stage instead.
-It reads sign-off's order, parasitics first and then the SDC. It mends
-slew misses by a stronger driver, or by a split clock leaf, whose copy
-stands at least 2 um aside of the driver's column, where a register or
-macro clock pin misses the 60 ps clock limit at TT. Every other pin of a
-clock net, a clock buffer's or a gate's input, is judged at every corner
-against its Liberty limit, as a data pin is; a tree net above the leaves
-is never split. It mends setup misses
-within 15 ps by a plain buffer in place of a hold buffer wherever hold
-keeps 10 ps at every corner. On the top, an endpoint whose hold is under
-3 ps at any corner gets up to two delay cells in front of it while setup
-there keeps 75 ps. On the top, every signal net but the untouched clock
-nets is then routed again from its guides, to the flow's last router
-iteration; elsewhere only the nets that it touches are, for two router
-iterations. The nets of a router violation on a routed net lose their
+It reads sign-off's order, parasitics first and then the SDC, and works in
+rounds, at most three on the top, each of which mends the misses it reads
+on the extracted routing and routes again. Within a round it mends hold
+first, then setup, then slew, so that no timing figure is read after a
+clock change whose nets are not yet routed. On the top, an endpoint whose
+hold is under 5 ps at any corner gets up to two delay cells in front of it
+while setup there keeps 75 ps. Setup misses within 15 ps get a plain buffer
+in place of a hold buffer wherever hold keeps 10 ps at every corner. A data
+pin over its slew limit more than 60 um from its driver gets a BUFx4f
+repeater halfway along the line from the driver, which drives that pin
+alone; other slew misses get a stronger driver, or a split clock leaf,
+whose copy stands at least 2 um aside of the driver's column, where a
+register or macro clock pin misses the 60 ps clock limit at TT. Every
+other pin of a clock net, a clock buffer's or a gate's input, is judged at
+every corner against its Liberty limit, as a data pin is; a tree net above
+the leaves is never split. On the top and the ECO top, every signal net
+but the untouched clock nets is then routed again from its guides, to the
+flow's last router iteration; elsewhere only the nets that it touches are,
+for two router iterations. The nets of a router violation on a routed net lose their
 wires and are routed again, at most twice, and a violation left after
 that stops the stage. The floorplan check
 and its fault self-test run in CI on the placed top. ``make signoff`` runs

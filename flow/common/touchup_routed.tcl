@@ -22,7 +22,7 @@ set clock_corner  [setting TOUCHUP_CLOCK_CORNER typical]
 set clock_margin  [setting TOUCHUP_CLOCK_MARGIN 5]
 set setup_margin  [setting TOUCHUP_SETUP_MARGIN 5]
 set hold_margin   [setting TOUCHUP_HOLD_MARGIN 10]
-set swap_cell     [setting TOUCHUP_HOLD_SWAP_CELL BUFx2_ASAP7_75t_R]
+set swap_cells    [setting TOUCHUP_HOLD_SWAP_CELLS {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 set hold_target   [setting TOUCHUP_HOLD_TARGET none]
 set delay_cell    [setting TOUCHUP_HOLD_DELAY_CELL HB1xp67_ASAP7_75t_R]
 set repeater_cell [setting TOUCHUP_REPEATER_CELL BUFx4f_ASAP7_75t_L]
@@ -249,10 +249,13 @@ proc add_hold_delay {pin} {
 }
 
 # A setup miss whose path runs through hold buffers is mended by putting a
-# plain buffer in place of the slowest of them, while hold at every corner
+# faster cell in place of the slowest of them, while hold at every corner
 # keeps its margin, both at the endpoint and over the whole design. The
-# hold repair of the earlier stages buffered some stream inputs for clock
-# arrivals that the trims later moved.
+# cells are tried from the fastest, a plain buffer, through the hold
+# buffers lighter than the one in place (TOUCHUP_HOLD_SWAP_CELLS), and the
+# first that keeps hold stays. The hold repair of the earlier stages
+# buffered some stream inputs for clock arrivals that the trims later
+# moved.
 proc swap_hold_buffer {pin corner} {
   set path_end [lindex [find_timing_paths -path_delay max -corner $corner -to [get_pins $pin]] 0]
   if {$path_end eq ""} {
@@ -278,27 +281,34 @@ proc swap_hold_buffer {pin corner} {
   }
 
   set master [get_property [get_cells $best] ref_name]
+  set candidates {}
+  foreach cell $::swap_cells {
+    if {[regsub {_ASAP7.*} $cell ""] eq [regsub {_ASAP7.*} $master ""]} break
+    lappend candidates $cell
+  }
   set before {}
   foreach check_corner $::env(CORNERS) {
     dict set before $check_corner [sta::worst_slack -min -corner $check_corner]
   }
-  replace_cell $best [lindex [get_lib_cells */$::swap_cell] 0]
-  set keep 1
-  foreach check_corner $::env(CORNERS) {
-    set floor [expr {min($::hold_margin, [dict get $before $check_corner])}]
-    if {[endpoint_slack $pin min $check_corner] < $::hold_margin ||
-        [sta::worst_slack -min -corner $check_corner] < $floor} {
-      set keep 0
+  foreach cell $candidates {
+    replace_cell $best [lindex [get_lib_cells */$cell] 0]
+    set keep 1
+    foreach check_corner $::env(CORNERS) {
+      set floor [expr {min($::hold_margin, [dict get $before $check_corner])}]
+      if {[endpoint_slack $pin min $check_corner] < $::hold_margin ||
+          [sta::worst_slack -min -corner $check_corner] < $floor} {
+        set keep 0
+      }
+    }
+    if {$keep} {
+      say [format "swapped %s: %s -> %s on %s, setup %.1f ps at %s" $best $master $cell $pin \
+        [endpoint_slack $pin max $corner] $corner]
+      return 1
     }
   }
-  if {!$keep} {
-    replace_cell $best [lindex [get_lib_cells */$master] 0]
-    say "kept $best ($master) on $pin: hold would fall below its margin"
-    return 0
-  }
-  say [format "swapped %s: %s -> %s on %s, setup %.1f ps at %s" $best $master $::swap_cell $pin \
-    [endpoint_slack $pin max $corner] $corner]
-  return 1
+  replace_cell $best [lindex [get_lib_cells */$master] 0]
+  say "kept $best ($master) on $pin: hold would fall below its margin with [join $candidates {, }]"
+  return 0
 }
 
 # The next stronger cell of the same function and threshold, by drive
@@ -550,6 +560,15 @@ proc repair {misses} {
     dict set done [$inst getName] 1
     set master [[$inst getMaster] getName]
     set better [stronger $master]
+    # A clock leaf driven by x16 or more is split at once: a stronger
+    # driver moves the slew at its far pins little (BUFx16f to BUFx24 took
+    # the top's partition clock pins from 64.1 to 61.4 ps at TT).
+    if {$on_clock && [dict exists $sinks $pin] && [regexp {x(\d+)} $master -> strength] &&
+        $strength >= 16 && [split_leaf $net $driver]} {
+      dict set done [$inst getName]_split 1
+      incr changes
+      continue
+    }
     if {$better ne ""} {
       replace_cell [$inst getName] [lindex [get_lib_cells */$better] 0]
       say "resized [$inst getName]: $master -> $better (for $pin, $slew ps)"

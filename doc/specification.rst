@@ -1003,13 +1003,15 @@ on the extracted routing and routes again. Within a round it mends hold
 first, then setup, then slew, so that no timing figure is read after a
 clock change whose nets are not yet routed. On the top, an endpoint whose
 hold is under 5 ps at any corner gets up to two delay cells in front of it
-while setup there keeps 75 ps. Setup misses within 15 ps get a plain buffer
-in place of a hold buffer wherever hold keeps 10 ps at every corner. A data
+while setup there keeps 75 ps. Setup misses within 15 ps get the fastest
+of a plain buffer and the lighter hold buffers in place of the slowest
+hold buffer on the path, wherever hold keeps 10 ps at every corner. A data
 pin over its slew limit more than 60 um from its driver gets a BUFx4f
 repeater halfway along the line from the driver, which drives that pin
 alone; other slew misses get a stronger driver, or a split clock leaf,
 whose copy stands at least 2 um aside of the driver's column, where a
-register or macro clock pin misses the 60 ps clock limit at TT. Every
+register or macro clock pin misses the 60 ps clock limit at TT and the
+driver is already the strongest of its kind or at least an x16. Every
 other pin of a clock net, a clock buffer's or a gate's input, is judged at
 every corner against its Liberty limit, as a data pin is; a tree net above
 the leaves is never split. On the top and the ECO top, every signal net

@@ -169,7 +169,7 @@ top-route: $(TOP_STAMPS)/route.done
 
 # Misses at sign-off's limits on the routed database are repaired here, in
 # at most three rounds, each ending with the whole design routed again and
-# extracted: hold below the target by delay cells, setup by plain buffers
+# extracted: hold below the target by delay cells, setup by faster cells
 # in place of hold buffers where hold keeps its margin, slew on a data pin
 # far from its driver by a repeater halfway along, other slew by stronger
 # drivers or, at a register or macro clock pin, judged at the typical

@@ -546,7 +546,133 @@ four minutes in, since with its whole reroute and touch-up it could not
 end within the session; the ECO top, its sign-off and own checks, the
 hand-off SDCs and ``make views-check`` did not run.
 
-7 State
+7 Touch-up repairs
+==================
+
+7.1 Cause
+---------
+
+The top of section 6.3 failed sign-off on two faults of the touch-up
+stage. ``place5925/A`` is the input of a repeater on the scan path from
+``scan_in[17]`` to ``u_partition2/scan_in[1]``, at the end of a vertical
+wire of 113.7 um and 24 fF from ``place5926``. The driver's output slew
+was 35.3 ps at SS and the far end's 221.4 ps, so the slew is the wire's,
+and the stage could only give its driver more strength. Within a round
+the stage mended slew first, then setup and hold, so its second round
+split the partitions' clock leaf and then read the hold of
+``u_partition1/bcast_data[61]`` and ``[141]`` on the split's unrouted
+nets.
+
+7.2 Change
+----------
+
+Commits 6162b8b and e9dfcbc change the touch-up stage
+(``flow/common/touchup_routed.tcl``, specification section 9):
+
+- Within a round, hold misses are mended first, then setup, then slew,
+  so that every timing figure is read on the extracted routing before
+  any clock change of the round.
+- A data pin over its slew limit more than 60 um from its driver gets a
+  BUFx4f repeater halfway along the line from the driver, driving that
+  pin alone.
+- A setup miss through a hold buffer takes the fastest of BUFx2 and the
+  lighter hold buffers (HB1xp67 to HB3xp67) that keeps 10 ps of hold at
+  every corner; before, only BUFx2 was tried.
+- A register or macro clock pin over the clock limit behind an x16 or
+  stronger leaf driver splits the leaf at once; before, the driver was
+  first made stronger (BUFx16f to BUFx24 took the partitions' clock pins
+  from 64.1 to 61.4 ps at TT), and the split came a round later.
+- The top's hold target is 5 ps, where it was 3, and the stage runs at
+  most three rounds. The ECO top's touch-up routes every signal net again
+  and mends hold to the same target.
+
+On the final database of section 6.3, the new order gives each of the two
+partition inputs one HB1xp67 (hold +12.1 ps, setup +570 ps) and the wire a
+repeater at its middle. On the first round's database of the build below,
+the hold buffer of ``u_stream_in.skid_user[30]`` goes to HB1xp67 under a
+60 ps hold margin (setup +96.9 ps, hold +62.1 ps).
+
+7.3 Build
+---------
+
+The clone of section 6.3, with the partition and the top up to routing
+as built there, went to commit 6162b8b at 06:34 and to e9dfcbc at 07:51,
+when ``make top-final top-views`` ran the touch-up stage again from
+``5_3_fillcell.odb`` (8 threads, beside the ECO round of the previous
+base in another clone). It ran two rounds, each routing every signal net
+again with 0 router violations (the second in 40 minutes), and ended at
+09:34 with no pin over:
+
+.. code-block:: text
+
+   before  slow    setup WNS   -18.3  hold WNS    2.4
+   before  fast    setup WNS   234.0  hold WNS    2.1
+   before: 16 pins over
+   round1  slow    setup WNS    20.9  hold WNS   18.9
+   round1  fast    setup WNS   233.0  hold WNS    7.0
+   round1  slow    slew  place5952/A                                       198.0 (limit 200.0)
+   round1: 1 pins over
+   round2  slow    setup WNS    21.4  hold WNS   18.9
+   round2  fast    setup WNS   233.0  hold WNS    7.0
+   round2: 0 pins over
+
+Its first round put one delay cell in front of
+``u_stream_out.transferred`` (hold +2.4 to +13.4 ps), BUFx2 in place of
+three stream inputs' HB4xp67 and HB1xp67 in place of the fourth's
+(``skid_user[30]``, where BUFx2 would have left hold under 10 ps), one
+BUFx4f repeater each for ``place5925/A`` and ``place5959/A`` (113.7 and
+120.0 um from their drivers), a BUFx3 for the ``s_axis_tready`` port
+buffer, and split the partitions' clock leaf, 10 instances in all. The
+second round put a repeater in front of ``place5952/A`` (198.0 ps at SS,
+126.2 um from its driver), which was within the limit but not within the
+stage's 2% margin. ``u_partition1/bcast_data[61]`` and ``[141]`` did not
+come under the hold target in either round.
+
+``make signoff`` of commit e9dfcbc then ran in the same clone from 09:49,
+with every stage current up to the top's ECO round. The partition gives
+SIGNOFF PASS and its ECO revision SIGNOFF OPEN on the frozen 'tool:' row
+only, as in section 6.3. The top's run failed only on the pending rows of
+section 6.3, under which nothing failed any more:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 25 items passed
+           fail pending/slew/func/SS: nothing fails under the pending row gbdt_cluster:electrical:slew/func/SS: remove the row
+           (and five more such rows)
+   FAIL  slack        42 of 44 items passed
+           fail pending/hold/func/FF: nothing fails under the pending row gbdt_cluster:slack:hold/func/FF: remove the row
+           (and the same in the shift mode)
+   figures: bench_batch_cycles=129 synth_cells=17363 cell_area_um2=3827.4 wire_length_um=2.4674e+05
+            power_mw=177.42 period_ns=0.937 setup_slack_ns=0.02075 hold_slack_ns=0.006767
+
+Commit 90e2869 removed those rows.
+
+8 Repeatability
+===============
+
+A fresh clone of commit 9f188c3, whose partition and top flow up to
+routing are those of the build above, built the partition from an empty
+build folder (``make partition-final partition-views``) and the top up to
+global routing (``make top-global-route``), from 06:34 to 09:40, at low
+priority beside the runs of section 7. ``scripts/checks/compare_builds.sh``
+against the build of sections 6.3 and 7.3 gives:
+
+.. code-block:: text
+
+   gbdt_partition: 1_synth to 6_final, all 10 stages the same
+   gbdt_cluster:   1_synth, 2_floorplan, 3_3_place_gp, 3_place, 4_cts: same
+                   5_1_grt: same content, in another order
+
+The partition's Liberty views, abstract and netlist compare equal byte
+for byte. The top's tree trim gave the same figures in both (eight rounds,
+32.4 ps off the target at the tree, no gate branch). Two builds on this
+machine, hours apart, one of them from an empty build folder, therefore
+give the same partition through its final database and the same top
+through global routing. The builds of commit 16360c7 on other machines
+made gate branches, and with them a tree that this machine does not
+build; what differs between machines before the tree was not found.
+
+9 State
 =======
 
 The partition of release 1.3 is signed off, and its ECO revision is open

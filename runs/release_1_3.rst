@@ -676,8 +676,10 @@ build; what differs between machines before the tree was not found.
 =======
 
 The partition of release 1.3 is signed off, and its ECO revision is open
-on the frozen 'tool:' row only. The top of the build of section 6 fails
-sign-off on the slew of one repeater input and on 0.5 ps of hold at FF on
-two partition inputs, both listed in signoff/pending, and passes every
-other check. The ECO revision's top is not built. Release 1.3 is
-therefore not signed off at the top.
+on the frozen 'tool:' row only (tried again on the build of section 7.3
+with signoff 1.6d: "frozen.start is the final layout itself"). The top of
+the build of section 7.3 is signed off: ``signoff run`` with the rows of
+section 6.3 removed gives SIGNOFF PASS (29 checks, setup +20.8 ps at SS,
+hold +6.8 ps at FF, 177.42 mW), and the base's own checks pass, flat
+timing among them (setup +15.9 ps at SS, hold +7.0 ps at FF). The ECO
+revision's top of this build was in its round when this was written.

@@ -12,90 +12,85 @@ and 1.100 GHz (timing ECO revision).
 
 ![Routed cluster](runs/gbdt_cluster_route.png)
 
-The picture shows the routed top (`make top-final-image` on the
-release 1.2 build of commit b2dfd8c): four partitions around the spine, the border tables at the
-west end, the ID FIFO register file at the east end, the monitor keep-out
+The picture shows the routed top (`make top-final-image` on the release
+1.3 build of commit e9dfcbc): four partitions around the spine, the
+border tables at the west end, the ID FIFO register file at the east end, the monitor keep-out
 (red) and its M7 corridor to the south edge (orange).
 
 ## Status
 
 The RTL at the head of this repository is that of commit a7e164e. Its
-layout, release 1.3, is built at the base revision and not signed off at
-the top, and its ECO revision's top is not built (record "Release 1.3
-build", below). Commit a7e164e changed stream_in and stream_out
-after release 1.2. A beat that either stream port takes at the `clk` edge
-at which the core reset's delay chain first samples `rst_n` low met a low
-`s_axis_tready` or `m_axis_tvalid`, so it is now voided in the next
-cycle. Before, a table beat offered as `rst_n` fell was kept and executed
-after the reset, although the source still held it and sent it again, and
-a score taken at that edge was counted. The bench's core_reset test
-offers table beats as `rst_n` falls, from a source that holds them or
-withdraws them. It fails on the RTL of c1cbe6e (TABLE_DROPPED read 2 for
-1 and 1 for 0 in 36 of 60 cases, and 12 withdrawn words were written) and
-passes on a7e164e. No test shows the stream_out half of the mend, since
-the core reset clears DOCS_OUT a few cycles after the miscount.
+layout, release 1.3, is signed off at the base revision at both levels:
+`gbdt_partition` and `gbdt_cluster` give **SIGNOFF PASS** at 1.067 GHz.
+The ECO revision's partition is open on the frozen 'tool:' row only, as
+in every release, and the ECO revision's top is described below.
 
-A check through a reference to stream_out's taken-score event inside the
-design showed that half as well (it failed on c1cbe6e in 36 of 36 trials
-and passed on a7e164e), but it is not kept, because the sign-off's bench
-reaches the design through its ports only and its gate-level runs have no
-such instance.
+Commit a7e164e changed stream_in and stream_out after release 1.2. A beat
+that either stream port takes at the `clk` edge at which the core reset's
+delay chain first samples `rst_n` low met a low `s_axis_tready` or
+`m_axis_tvalid`, so it is now voided in the next cycle. The bench's
+core_reset test offers table beats as `rst_n` falls, from a source that
+holds them or withdraws them; it fails on the RTL of c1cbe6e
+(TABLE_DROPPED read 2 for 1 and 1 for 0 in 36 of 60 cases, and 12
+withdrawn words were written) and passes on a7e164e. No test shows the
+stream_out half of the mend, since the core reset clears DOCS_OUT a few
+cycles after the miscount.
 
-Release 1.3 is built from an empty build folder in one clone (record
-"Release 1.3 build", section 6): `make partition-final partition-views`
-at commit 16360c7, then `make signoff` at commit b4ccce4. Commit b4ccce4
-changes only the top's flow: a gate branch of the top's clock tree whose
-input lies more than 30 um from its tap net's driver gets a BUFx16f
-feeder beside that driver, and the touch-up stage judges every clock-net
-pin that is no register or macro clock pin at every corner against its
-Liberty limit. Its results:
+### Release 1.3 build
+
+The build is one clone on this machine (record "Release 1.3 build",
+sections 6 to 8). The partition was built from an empty build folder by
+`make partition-final partition-views` at commit 16360c7, and the top up
+to detailed routing by `make signoff` at commit b4ccce4. The top's
+touch-up stage and everything after it ran at commit e9dfcbc (`make
+top-final top-views`, then `make signoff`), with every earlier stage
+current. The partition's flow and the top's flow up to routing are the
+same at all three commits. A second clone of commit 9f188c3, built from
+an empty build folder, gave the same partition through its final
+database and the same top through global routing
+(`scripts/checks/compare_builds.sh`).
 
 - Partition `gbdt_partition`: **SIGNOFF PASS** (28 checks), setup
   +44.3 ps at SS, hold +13.5 ps at FF, 38.4 mW, cell area 4,071.9 um2.
-  `signoff run --release` was not run on this build.
 - Partition `gbdt_partition_eco` at 0.909 ns: SIGNOFF OPEN on the frozen
-  'tool:' row only, setup +16.3 ps at SS, hold +13.5 ps at FF, 39.1 mW.
-- Top `gbdt_cluster`: routed with 0 violations (39 minutes on 8
-  threads); the touch-up stage ran its two rounds, each routing every
-  signal net again with 0 router violations (about 45 minutes a round),
-  and left 5 pins over. `signoff run` in `make signoff`
-  gives **SIGNOFF FAIL** on two checks, now listed in signoff/pending:
-  the electrical check, on one repeater input, `place5925/A`, at
-  0.2214 ns at SS, 0.209 at TT and 0.2025 at FF in both modes (limit
-  0.2 ns), and the slack check, on hold at FF in both modes, -0.5 ps on
-  `u_partition1/bcast_data[141]` and `[61]`. The other 27 checks pass,
-  DRC, LVS, equivalence, gate-level simulation, drop and the record among
-  them: setup +20.1 ps at SS, 177.4 mW, cell area 3,827.3 um2 (recorded
-  3,776.4, within 2%). `signoff run --only electrical,slack` with the
-  pending rows gives both checks OPEN; a whole run with them was not
-  made.
-  The touch-up resized the repeater's driver from BUFx3 to BUFx5, but the
-  slew is the routed wire's, and the stage has no repeater repair. Its
-  second round split the partitions' clock leaf and then read the hold of
-  those two pins, +1.2 and +1.3 ps after the first round, on the split's
-  unrouted nets, as +61.7 ps, so it added no delay cell there.
-- The top's tree in this build has no gate branch, so the pins that
-  failed sign-off in builds of commit 16360c7 on other machines
-  (`clkbuf_branch_0/A` and `clkbuf_branch_2/A`, 0.222 and 0.239 ns at
-  SS) do not exist in it, and its feeders were not exercised. The same
-  clock-tree and global-route stages run at commit 16360c7 on this
-  build's placement also made no branch. A top built at commit 16360c7
-  on the early abstract of the partition has such branches, 158.5 and
-  183.0 um from the BUFx4f repeater that drives the tree's first net;
-  with feeders their inputs read 120.9 and 154.9 ps at SS on placement
-  parasitics, against 249.0 and 257.2 ps unfed.
-- Top `gbdt_cluster_eco`: **not built** on release 1.3. Its ECO round
-  was stopped four minutes in, since it could not end within this
-  session. The ECO top's sign-off, `make signoff-own-eco`, the hand-off
-  SDCs and `make views-check` have not run on release 1.3.
-- The base's own checks (`make signoff-own`) ran on this build. The scan
-  flush (36 chains), the isolation proof at both levels, `own-xcheck`,
-  `own-reset-window` (17,506 trials, none mixed), the counts (110,868
-  placed cells, SLVT 5.21% in the partition and 2.93% at the top) and
-  the floorplan check pass. `own-flat-timing` **fails** on hold at FF,
-  -2.0 ps on `u_partition1/bcast_data_q[61]` and -1.5 ps on `[141]`,
-  the top's two hold misses read across the hierarchy (setup +7.4 ps at
-  SS); it is listed in signoff/pending.
+  'tool:' row only (tried again on this build with signoff 1.6d), setup
+  +16.3 ps at SS, hold +13.5 ps at FF, 39.1 mW.
+- Top `gbdt_cluster`: **SIGNOFF PASS** (29 checks), setup +20.8 ps at SS,
+  hold +6.8 ps at FF, 177.4 mW, cell area 3,827.4 um2 (recorded 3,776.4),
+  clock slew at most 39.3 ps at TT, drop 1.85%. The run in `make signoff`
+  failed only on the pending rows of the previous build of the top, under
+  which nothing failed any more; with those rows removed (commit 90e2869),
+  `signoff run signoff/gbdt_cluster.toml` on the same build gives SIGNOFF
+  PASS.
+- Top `gbdt_cluster_eco` at 0.909 ns: its ECO round was running in `make
+  signoff` on this build when this was written.
+- The base's own checks (`make signoff-own`) pass: the scan flush (36
+  chains), the isolation proof at both levels, `own-xcheck`,
+  `own-reset-window` (17,506 trials, none mixed), flat timing (setup
+  +15.9 ps at SS, hold +7.0 ps at FF), the counts (110,868 placed cells,
+  132,166 routed, 3,580 hold buffers a partition and 2,601 at the top,
+  SLVT 5.21% in the partition and 2.93% at the top) and the floorplan
+  check.
+
+The touch-up stage (`flow/common/touchup_routed.tcl`, specification
+section 9) mends, on sign-off's extraction of the routed top, hold below
+5 ps by delay cells, setup by faster cells in place of hold buffers, a
+data pin's slew from a long wire by a repeater halfway along it, and other
+slew by stronger drivers or a split clock leaf, in that order within a
+round, and routes every signal net again after each round. On this build
+it ended its second round with no pin over (record "Release 1.3 build",
+section 7.3).
+
+The top's clock tree in this build has no gate branch. Builds of commit
+16360c7 on other machines made gate branches whose inputs failed the slew
+limit (`clkbuf_branch_0/A` and `clkbuf_branch_2/A`, 0.222 and 0.239 ns at
+SS). From commit b4ccce4 a branch more than 30 um from its tap's driver
+gets a BUFx16f feeder beside that driver. The feeders are exercised only
+on a top built at commit 16360c7 on the early abstract of the partition,
+whose branches lay 158.5 and 183.0 um from that driver: fed, their inputs
+read 120.9 and 154.9 ps at SS on placement parasitics, against 249.0 and
+257.2 ps unfed. No routed top with gate branches has been signed off, and
+what makes other machines build another tree was not found.
 
 Release 1.2 is the latest release whose top is laid out and signed off:
 its base revision gives SIGNOFF PASS at both levels at 1.067 GHz, with

@@ -64,6 +64,8 @@ top, 1.3 rebuild, routed        routed        a7e164e  n/r     -5.6 ps     n/r  
 top, 1.3 rebuild touch-up       failed        a7e164e  n/r     n/r         n/r  n/r          0         10 on nets   release_1_3
 partition, 1.3 build b4ccce4    signed off    a7e164e  n/r     +44.3 ps    0    +13.5 ps FF  0         0            release_1_3
 top, 1.3 build b4ccce4          failed        a7e164e  n/r     +20.1 ps    0    -0.5 ps FF   0         0            release_1_3
+top, 1.3 touch-up e9dfcbc       signed off    a7e164e  n/r     +20.8 ps    0    +6.8 ps FF   0         0            release_1_3
+partition, 1.3 repeat 9f188c3   routed        a7e164e  n/r     n/r         n/r  n/r          0         0            release_1_3
 ==============================  ============  =======  ======  ==========  ===  ===========  ========  ===========  =========================
 
 The first clean rebuilds ran from a fresh checkout of commit 8f889a7, and
@@ -92,7 +94,11 @@ The top's ECO round of build 2 ran on that base at c910b0c to 1fc293c, at
 0.909 ns. The release 1.3 rebuild ran from an empty build folder on a new
 machine, with ``make signoff`` at 4358e63; the routed top's figures are
 the flow's at global routing, and its touch-up row is that of 4358e63
-(section 4 of its record gives the later runs). The tree
+(section 4 of its record gives the later runs). The touch-up e9dfcbc
+row is the top of the b4ccce4 build with the touch-up stage and the
+finishing steps run again at e9dfcbc, and its figures are sign-off's. The
+repeat row is a clean partition build of 9f188c3 whose every stage
+database equals that of the b4ccce4 build. The tree
 trials ran in scratch folders from release 1.0's placement. The setup of
 the tree trials is the
 flow's own at global routing. Cell counts are standard cells without taps

@@ -647,6 +647,49 @@ section 6.3, under which nothing failed any more:
 
 Commit 90e2869 removed those rows.
 
+7.4 ECO revision and hand-off
+-----------------------------
+
+The top's ECO round ran in the same ``make signoff``, from 10:13 to 11:32
+on 8 threads, on the partition's ECO views (the partition's round finds
+nothing to repair, as in section 3). At 0.909 ns, on sign-off's
+extraction of the base top:
+
+.. code-block:: text
+
+   before  slow  setup WNS    -1.9 TNS      -1.9  hold WNS   22.2 TNS      0.0
+   before  fast  setup WNS   207.4 TNS       0.0  hold WNS    7.0 TNS      0.0
+   instances 26911: 47 added, 8 resized, 1 moved, 0 removed, 55 changed (0.20%)
+   after   slow  setup WNS    -0.3 TNS      -0.3  hold WNS   22.3 TNS      0.0
+   after   fast  setup WNS   207.6 TNS       0.0  hold WNS    9.3 TNS      0.0
+
+The round then routed every signal net again (60 minutes). Its touch-up
+read setup -5.7 ps at SS on ``u_partition0/scan_in[7]``, a scan input that
+the flow's constraints time at the core clock and that sign-off's
+functional mode holds at 0, with no hold buffer on the path, and so found
+nothing to repair (hold +6.6 ps at FF). ``signoff run`` on the ECO top
+gives SIGNOFF OPEN on the levels check only, which follows the ECO
+partition's open verdict; the other 29 checks pass, the frozen check
+(ports, pins, pin order, outline, clock tree and logic unchanged), DRC,
+LVS, equivalence and gate-level simulation among them:
+
+.. code-block:: text
+
+   OPEN  levels       0 of 1 items passed
+           fail gbdt_partition: .../signoff/gbdt_partition_eco/report.json says OPEN [open: listed at the block's level]
+   figures: bench_batch_cycles=129 synth_cells=17363 cell_area_um2=3832.4 wire_length_um=2.4667e+05
+            power_mw=180.95 period_ns=0.909 setup_slack_ns=0.005463 hold_slack_ns=0.007644
+   SIGNOFF OPEN gbdt_cluster_eco (not signed off): 29 passed; open: levels
+
+``make handoff-sdc handoff-sdc-selftest`` passes for all four view
+folders, and ``make views-check views-check-selftest`` passes: every view
+is within 3 ps of its routed database at every port, the partition's at
+most 1.96 ps of setup and 1.54 ps of hold, the top's at most 1.22 ps of
+setup and 1.74 ps of hold, at both revisions.
+
+``signoff run --release`` on the partition of this build gives SIGNOFF
+PASS (28 checks).
+
 8 Repeatability
 ===============
 

@@ -22,8 +22,10 @@ border tables at the west end, the ID FIFO register file at the east end, the mo
 The RTL at the head of this repository is that of commit a7e164e. Its
 layout, release 1.3, is signed off at the base revision at both levels:
 `gbdt_partition` and `gbdt_cluster` give **SIGNOFF PASS** at 1.067 GHz.
-The ECO revision's partition is open on the frozen 'tool:' row only, as
-in every release, and the ECO revision's top is described below.
+The ECO revision at 1.100 GHz meets every check of the sign-off command
+at both levels but one: its partition stays open on the frozen 'tool:'
+row, as in every release, and its top's levels check follows that
+verdict.
 
 Commit a7e164e changed stream_in and stream_out after release 1.2. A beat
 that either stream port takes at the `clk` edge at which the core reset's
@@ -44,8 +46,9 @@ sections 6 to 8). The partition was built from an empty build folder by
 to detailed routing by `make signoff` at commit b4ccce4. The top's
 touch-up stage and everything after it ran at commit e9dfcbc (`make
 top-final top-views`, then `make signoff`), with every earlier stage
-current. The partition's flow and the top's flow up to routing are the
-same at all three commits. A second clone of commit 9f188c3, built from
+current; during that run the checkout moved to commit a55cf32, which
+changed only signoff/pending and documents. The partition's flow and the
+top's flow up to routing are the same at all three commits. A second clone of commit 9f188c3, built from
 an empty build folder, gave the same partition through its final
 database and the same top through global routing
 (`scripts/checks/compare_builds.sh`).
@@ -62,8 +65,19 @@ database and the same top through global routing
   which nothing failed any more; with those rows removed (commit 90e2869),
   `signoff run signoff/gbdt_cluster.toml` on the same build gives SIGNOFF
   PASS.
-- Top `gbdt_cluster_eco` at 0.909 ns: its ECO round was running in `make
-  signoff` on this build when this was written.
+- Top `gbdt_cluster_eco` at 0.909 ns: SIGNOFF OPEN on the levels check
+  only, which follows the ECO partition's open verdict; the other 29
+  checks pass, the frozen check, DRC, LVS, equivalence and gate-level
+  simulation among them. Setup +5.5 ps at SS, hold +7.6 ps at FF,
+  181.0 mW, clock slew at most 42.9 ps at TT, drop 1.90%. Its round
+  changed 55 of 26,911 instances (0.20%) and routed every signal net
+  again.
+- `make handoff-sdc handoff-sdc-selftest` and `make views-check
+  views-check-selftest` pass: every Liberty view of both levels and both
+  revisions is within 3 ps of its routed database at every port (at most
+  1.96 ps of setup and 1.74 ps of hold off).
+- `signoff run --release` gives SIGNOFF PASS on the partition of this
+  build.
 - The base's own checks (`make signoff-own`) pass: the scan flush (36
   chains), the isolation proof at both levels, `own-xcheck`,
   `own-reset-window` (17,506 trials, none mixed), flat timing (setup
@@ -71,6 +85,32 @@ database and the same top through global routing
   132,166 routed, 3,580 hold buffers a partition and 2,601 at the top,
   SLVT 5.21% in the partition and 2.93% at the top) and the floorplan
   check.
+
+The table gives release 1.3's targets against its measured figures, all
+from the build above (partition built at 16360c7, top at b4ccce4 and
+e9dfcbc) unless stated; "sign-off" is `signoff run` in that build.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, base, partition | 0.937 ns at SS, 5% OCV | setup +44.3 ps SS, hold +13.5 ps FF (SIGNOFF PASS) | sign-off in `make signoff` at e9dfcbc |
+| Core clock, base, top | 0.937 ns at SS, 5% OCV | setup +20.8 ps SS, hold +6.8 ps FF (SIGNOFF PASS) | sign-off at 90e2869 on the e9dfcbc build |
+| Core clock, ECO, partition | 0.909 ns at SS, 5% OCV | setup +16.3 ps SS, hold +13.5 ps FF (SIGNOFF OPEN: frozen, 'tool:' row) | sign-off in `make signoff` at e9dfcbc |
+| Core clock, ECO, top | 0.909 ns at SS, 5% OCV | setup +5.5 ps SS, hold +7.6 ps FF (SIGNOFF OPEN: levels) | sign-off in `make signoff` at e9dfcbc |
+| ECO changes | at most 3% of a level's instances | partition 0; top 55 of 26,911 (0.20%) | ECO rounds in `make signoff` at e9dfcbc |
+| Flat timing across the hierarchy | met | base setup +15.9 ps SS, hold +7.0 ps FF | `make signoff-own` in `make signoff` at e9dfcbc |
+| Batch time, one partition | at most 160 cycles | 129 (workload) | sign-off bench |
+| Cells, all levels | about 108,000 as placed | 110,868 placed (4 x 22,842 + 19,500); 132,166 routed, of which 4 x 3,580 + 2,601 hold buffers | own cell count |
+| SLVT share | at most 25% base, 28% ECO | partition 5.21%, top 2.93%, routed | own cell count |
+| Partition utilization | 48% | 48.0% | own floorplan check |
+| Channels between partitions | at most 10 um | 9.93 um | own floorplan check |
+| Static IR drop, partition | at most 0.6% | 0.44% (0.45% at the ECO clock) | sign-off |
+| Static IR drop, top | at most 2.4% | 1.59% VDD, 1.85% VSS (1.64% and 1.90% at the ECO clock) | sign-off |
+| Clock slew at TT | at most 60 ps | partition 23.0 ps, top 39.3 ps (42.9 ps ECO) | sign-off |
+| Power at 0.937 ns | estimate | 38.4 mW a partition, 177.4 mW cluster (181.0 mW at 0.909 ns) | sign-off |
+| DRC, LVS, routing | clean | clean at both levels and both revisions | sign-off |
+| Coverage | 90% lines and branches | cluster 100% lines, 99.4% branches; partition 100%, 99.3% | sign-off |
+| Mutants | 85% all, 70% control | cluster 100% and 90%; partition 96.7% and 85% | sign-off |
+| Views against the routed database | within 3 ps at every port | within 1.96 ps at both levels and revisions | `make views-check` in `make signoff` at e9dfcbc |
 
 The touch-up stage (`flow/common/touchup_routed.tcl`, specification
 section 9) mends, on sign-off's extraction of the routed top, hold below

@@ -687,8 +687,16 @@ is within 3 ps of its routed database at every port, the partition's at
 most 1.96 ps of setup and 1.54 ps of hold, the top's at most 1.22 ps of
 setup and 1.74 ps of hold, at both revisions.
 
-``signoff run --release`` on the partition of this build gives SIGNOFF
-PASS (28 checks).
+The ECO revision's own checks pass: the scan flush, flat timing at
+0.909 ns (setup +1.5 ps at SS, hold +9.6 ps at FF), the counts (132,213
+routed cells, SLVT 5.21% and 2.97%, at most 28%) and the change count
+(0 of 29,333 partition instances and 55 of 26,911 top instances changed,
+no macro moved).
+
+``make signoff`` ended at 12:02 with exit status 1: every step exited 0
+but the top's first sign-off, which failed on the stale rows above.
+``signoff run --release`` gives SIGNOFF PASS on the partition (28 checks)
+and, with those rows removed, on the top (29 checks), both on this build.
 
 8 Repeatability
 ===============
@@ -724,5 +732,11 @@ with signoff 1.6d: "frozen.start is the final layout itself"). The top of
 the build of section 7.3 is signed off: ``signoff run`` with the rows of
 section 6.3 removed gives SIGNOFF PASS (29 checks, setup +20.8 ps at SS,
 hold +6.8 ps at FF, 177.42 mW), and the base's own checks pass, flat
-timing among them (setup +15.9 ps at SS, hold +7.0 ps at FF). The ECO
-revision's top of this build was in its round when this was written.
+timing among them (setup +15.9 ps at SS, hold +7.0 ps at FF), and
+``signoff run --release`` passes at both levels. The ECO revision's top
+(section 7.4) is open on the levels check only, which follows the
+partition's frozen 'tool:' row; its own checks, the hand-off SDCs and
+``make views-check`` pass. No gate branch is built on this machine, so
+the feeders of section 6 are exercised on no routed top, and no ``make
+signoff`` has run from an empty build folder at one commit on release
+1.3.

@@ -76,8 +76,18 @@ database and the same top through global routing
   views-check-selftest` pass: every Liberty view of both levels and both
   revisions is within 3 ps of its routed database at every port (at most
   1.96 ps of setup and 1.74 ps of hold off).
-- `signoff run --release` gives SIGNOFF PASS on the partition of this
-  build.
+- The ECO revision's own checks (`make signoff-own-eco`) pass: the scan
+  flush, flat timing at 0.909 ns (setup +1.5 ps at SS, hold +9.6 ps at
+  FF), the counts (SLVT 5.21% and 2.97%) and the change count (0 of
+  29,333 partition instances, 55 of 26,911 top instances, no macro
+  moved).
+- `signoff run --release` gives SIGNOFF PASS on both levels of the base
+  revision of this build (28 checks for the partition, 29 for the top,
+  the top's with the rows of commit 90e2869 removed).
+- `make signoff` itself exited with status 1 on this build, because its
+  run of the top's sign-off failed on the stale pending rows above; every
+  other step of it exited 0. It has not run as a whole, from an empty
+  build folder, at one commit since release 1.0.
 - The base's own checks (`make signoff-own`) pass: the scan flush (36
   chains), the isolation proof at both levels, `own-xcheck`,
   `own-reset-window` (17,506 trials, none mixed), flat timing (setup
@@ -96,8 +106,8 @@ e9dfcbc) unless stated; "sign-off" is `signoff run` in that build.
 | Core clock, base, top | 0.937 ns at SS, 5% OCV | setup +20.8 ps SS, hold +6.8 ps FF (SIGNOFF PASS) | sign-off at 90e2869 on the e9dfcbc build |
 | Core clock, ECO, partition | 0.909 ns at SS, 5% OCV | setup +16.3 ps SS, hold +13.5 ps FF (SIGNOFF OPEN: frozen, 'tool:' row) | sign-off in `make signoff` at e9dfcbc |
 | Core clock, ECO, top | 0.909 ns at SS, 5% OCV | setup +5.5 ps SS, hold +7.6 ps FF (SIGNOFF OPEN: levels) | sign-off in `make signoff` at e9dfcbc |
-| ECO changes | at most 3% of a level's instances | partition 0; top 55 of 26,911 (0.20%) | ECO rounds in `make signoff` at e9dfcbc |
-| Flat timing across the hierarchy | met | base setup +15.9 ps SS, hold +7.0 ps FF | `make signoff-own` in `make signoff` at e9dfcbc |
+| ECO changes | at most 3% of a level's instances | partition 0 of 29,333; top 55 of 26,911 (0.20%), no macro moved | own ECO change check in `make signoff` at e9dfcbc |
+| Flat timing across the hierarchy | met | base setup +15.9 ps SS, hold +7.0 ps FF; ECO +1.5 ps and +9.6 ps | own checks in `make signoff` at e9dfcbc |
 | Batch time, one partition | at most 160 cycles | 129 (workload) | sign-off bench |
 | Cells, all levels | about 108,000 as placed | 110,868 placed (4 x 22,842 + 19,500); 132,166 routed, of which 4 x 3,580 + 2,601 hold buffers | own cell count |
 | SLVT share | at most 25% base, 28% ECO | partition 5.21%, top 2.93%, routed | own cell count |

@@ -697,6 +697,10 @@ no macro moved).
 but the top's first sign-off, which failed on the stale rows above.
 ``signoff run --release`` gives SIGNOFF PASS on the partition (28 checks)
 and, with those rows removed, on the top (29 checks), both on this build.
+``signoff run --record`` on the top of this build gives SIGNOFF PASS (28
+checks) and wrote its figures to runs/signoff.csv (cell area 3,827.37
+um2, setup +20.75 ps, hold +6.77 ps, 177.42 mW); the ECO top's recorded
+figures stay those of release 1.2.
 
 8 Repeatability
 ===============

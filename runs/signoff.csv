@@ -1,19 +1,19 @@
 name,figure,value
 gbdt_cluster,bench_batch_cycles,129
-gbdt_cluster,cell_area_um2,3776.45
+gbdt_cluster,cell_area_um2,3827.37
 gbdt_cluster,core_area_um2,83538.6
 gbdt_cluster,die_area_um2,83538.6
 gbdt_cluster,excepted_endpoints,754
 gbdt_cluster,exceptions,14
-gbdt_cluster,hold_slack_ns,0.003765
+gbdt_cluster,hold_slack_ns,0.006767
 gbdt_cluster,max_delays_ns,10.937
 gbdt_cluster,multicycles,3
 gbdt_cluster,period_ns,0.937
-gbdt_cluster,power_mw,177.279
-gbdt_cluster,setup_slack_ns,0.009591
-gbdt_cluster,synth_cells,17312
-gbdt_cluster,timed_endpoints,33575
-gbdt_cluster,wire_length_um,247161
+gbdt_cluster,power_mw,177.423
+gbdt_cluster,setup_slack_ns,0.02075
+gbdt_cluster,synth_cells,17363
+gbdt_cluster,timed_endpoints,33580
+gbdt_cluster,wire_length_um,246735
 gbdt_cluster_eco,bench_batch_cycles,129
 gbdt_cluster_eco,cell_area_um2,3782.3
 gbdt_cluster_eco,core_area_um2,83538.6

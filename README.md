@@ -84,10 +84,14 @@ database and the same top through global routing
 - `signoff run --release` gives SIGNOFF PASS on both levels of the base
   revision of this build (28 checks for the partition, 29 for the top,
   the top's with the rows of commit 90e2869 removed).
+- `signoff run --record` on the base top of this build (SIGNOFF PASS, 28
+  checks) wrote its figures to runs/signoff.csv. The ECO top's recorded
+  figures are still release 1.2's, within which this build's ECO top
+  passes the record check.
 - `make signoff` itself exited with status 1 on this build, because its
   run of the top's sign-off failed on the stale pending rows above; every
-  other step of it exited 0. It has not run as a whole, from an empty
-  build folder, at one commit since release 1.0.
+  other step of it exited 0. No `make signoff` from an empty build folder
+  at one commit has exited 0 since release 1.0.
 - The base's own checks (`make signoff-own`) pass: the scan flush (36
   chains), the isolation proof at both levels, `own-xcheck`,
   `own-reset-window` (17,506 trials, none mixed), flat timing (setup

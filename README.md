@@ -48,8 +48,8 @@ touch-up stage and everything after it ran at commit e9dfcbc (`make
 top-final top-views`, then `make signoff`), with every earlier stage
 current; during that run the checkout moved to commit a55cf32, which
 changed only signoff/pending and documents. The partition's flow and the
-top's flow up to routing are the same at all three commits. A second clone of commit 9f188c3, built from
-an empty build folder, gave the same partition through its final
+top's flow up to routing are the same at all three commits. A second
+clone of commit 9f188c3, built from an empty build folder, gave the same partition through its final
 database and the same top through global routing
 (`scripts/checks/compare_builds.sh`).
 
@@ -59,7 +59,7 @@ database and the same top through global routing
   'tool:' row only (tried again on this build with signoff 1.6d), setup
   +16.3 ps at SS, hold +13.5 ps at FF, 39.1 mW.
 - Top `gbdt_cluster`: **SIGNOFF PASS** (29 checks), setup +20.8 ps at SS,
-  hold +6.8 ps at FF, 177.4 mW, cell area 3,827.4 um2 (recorded 3,776.4),
+  hold +6.8 ps at FF, 177.4 mW, cell area 3,827.4 um2 (now recorded),
   clock slew at most 39.3 ps at TT, drop 1.85%. The run in `make signoff`
   failed only on the pending rows of the previous build of the top, under
   which nothing failed any more; with those rows removed (commit 90e2869),

@@ -699,8 +699,10 @@ but the top's first sign-off, which failed on the stale rows above.
 and, with those rows removed, on the top (29 checks), both on this build.
 ``signoff run --record`` on the top of this build gives SIGNOFF PASS (28
 checks) and wrote its figures to runs/signoff.csv (cell area 3,827.37
-um2, setup +20.75 ps, hold +6.77 ps, 177.42 mW); the ECO top's recorded
-figures stay those of release 1.2.
+um2, setup +20.75 ps, hold +6.77 ps, 177.42 mW). ``signoff run
+--record`` on the ECO top of this build gives SIGNOFF OPEN on the levels
+check only (28 checks pass) and wrote its figures there too (cell area
+3,832.35 um2, setup +5.46 ps, hold +7.64 ps, 180.95 mW).
 
 8 Repeatability
 ===============

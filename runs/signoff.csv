@@ -15,20 +15,20 @@ gbdt_cluster,synth_cells,17363
 gbdt_cluster,timed_endpoints,33580
 gbdt_cluster,wire_length_um,246735
 gbdt_cluster_eco,bench_batch_cycles,129
-gbdt_cluster_eco,cell_area_um2,3782.3
+gbdt_cluster_eco,cell_area_um2,3832.35
 gbdt_cluster_eco,core_area_um2,83538.6
 gbdt_cluster_eco,die_area_um2,83538.6
 gbdt_cluster_eco,excepted_endpoints,845
 gbdt_cluster_eco,exceptions,17
-gbdt_cluster_eco,hold_slack_ns,0.005688
+gbdt_cluster_eco,hold_slack_ns,0.007644
 gbdt_cluster_eco,max_delays_ns,10.909
 gbdt_cluster_eco,multicycles,3
 gbdt_cluster_eco,period_ns,0.909
-gbdt_cluster_eco,power_mw,180.799
-gbdt_cluster_eco,setup_slack_ns,0.011124
-gbdt_cluster_eco,synth_cells,17312
-gbdt_cluster_eco,timed_endpoints,33575
-gbdt_cluster_eco,wire_length_um,246610
+gbdt_cluster_eco,power_mw,180.953
+gbdt_cluster_eco,setup_slack_ns,0.005463
+gbdt_cluster_eco,synth_cells,17363
+gbdt_cluster_eco,timed_endpoints,33580
+gbdt_cluster_eco,wire_length_um,246674
 gbdt_partition,bench_batch_cycles,129
 gbdt_partition,cell_area_um2,4071.93
 gbdt_partition,core_area_um2,13969.5

@@ -84,10 +84,10 @@ database and the same top through global routing
 - `signoff run --release` gives SIGNOFF PASS on both levels of the base
   revision of this build (28 checks for the partition, 29 for the top,
   the top's with the rows of commit 90e2869 removed).
-- `signoff run --record` on the base top of this build (SIGNOFF PASS, 28
-  checks) wrote its figures to runs/signoff.csv. The ECO top's recorded
-  figures are still release 1.2's, within which this build's ECO top
-  passes the record check.
+- `signoff run --record` on both tops of this build wrote their figures
+  to runs/signoff.csv: the base top's (SIGNOFF PASS, 28 checks) and the
+  ECO top's (SIGNOFF OPEN on levels only, 28 checks; cell area 3,832.35
+  um2, setup +5.46 ps, hold +7.64 ps, 180.95 mW).
 - `make signoff` itself exited with status 1 on this build, because its
   run of the top's sign-off failed on the stale pending rows above; every
   other step of it exited 0. No `make signoff` from an empty build folder

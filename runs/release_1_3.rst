@@ -727,22 +727,206 @@ machine, hours apart, one of them from an empty build folder, therefore
 give the same partition through its final database and the same top
 through global routing. The builds of commit 16360c7 on other machines
 made gate branches, and with them a tree that this machine does not
-build; what differs between machines before the tree was not found.
+build; section 9.3 gives what differs between builds.
 
-9 State
-=======
+9 Build from an empty folder
+============================
 
-The partition of release 1.3 is signed off, and its ECO revision is open
-on the frozen 'tool:' row only (tried again on the build of section 7.3
-with signoff 1.6d: "frozen.start is the final layout itself"). The top of
-the build of section 7.3 is signed off: ``signoff run`` with the rows of
-section 6.3 removed gives SIGNOFF PASS (29 checks, setup +20.8 ps at SS,
-hold +6.8 ps at FF, 177.42 mW), and the base's own checks pass, flat
-timing among them (setup +15.9 ps at SS, hold +7.0 ps at FF), and
-``signoff run --release`` passes at both levels. The ECO revision's top
-(section 7.4) is open on the levels check only, which follows the
-partition's frozen 'tool:' row; its own checks, the hand-off SDCs and
-``make views-check`` pass. No gate branch is built on this machine, so
-the feeders of section 6 are exercised on no routed top, and no ``make
-signoff`` has run from an empty build folder at one commit on release
-1.3.
+9.1 Run
+-------
+
+``make signoff`` of commit 8e177c6 ran in a fresh clone with an empty
+build folder and an empty HOME, from 13:13 to 16:43, beside probes at
+low priority. Its steps, from
+``build/make-logs``:
+
+=============================  ====  ======================================
+Step                           Min   Result
+=============================  ====  ======================================
+partition                      71    synthesis 13:14 to views 14:24
+partition_eco                  6     round finds nothing to repair
+signoff_gbdt_partition         7     SIGNOFF PASS (28 checks)
+signoff_gbdt_partition_eco     7     SIGNOFF OPEN, frozen ('tool:' row)
+top                            101   synthesis 14:25, routed 15:21,
+                                     touch-up 15:57, views 16:05
+signoff_gbdt_cluster           11    SIGNOFF PASS (29 checks)
+top_eco                        11    round finds nothing to repair
+own                            11    all pass
+handoff_sdc                    4     pass, self-test refuses the altered SDC
+views_check                    1     pass, self-test refuses the late view
+signoff_gbdt_cluster_eco       11    SIGNOFF FAIL on frozen, levels open
+own_eco                        3     all pass
+=============================  ====  ======================================
+
+``make signoff`` exited 1, on the ECO top's sign-off alone (section 9.4).
+
+9.2 Top
+-------
+
+The top's tree trim ended 15.9 ps off its target at the tree and 10.5 ps
+off on the guides, and made two gate branches, each fed from a BUFx16f
+beside the trunk repeater at the west edge (``flow/gbdt_cluster/
+branch_feeders.tcl``):
+
+========================  ==================  ============  ===============
+Branch                    Feeder              Feeder to     Input slew at
+                                              branch        SS on the guides
+========================  ==================  ============  ===============
+``clkbuf_branch_0``       ``clkbuf_branch_    130 um        97.3 ps
+                          feed_0``
+``clkbuf_branch_1``       ``clkbuf_branch_    225 um        199.2 ps
+                          feed_1``
+========================  ==================  ============  ===============
+
+On sign-off's extraction of the routed top the touch-up read no branch
+input over the stage's 2% margin, and needed one round:
+
+.. code-block:: text
+
+   before  slow    setup WNS    34.9  hold WNS   -1.6
+   before  fast    setup WNS   233.9  hold WNS   -4.1
+   before: 29 pins over
+   round1  slow    setup WNS    33.3  hold WNS   12.9
+   round1  fast    setup WNS   233.3  hold WNS    5.0
+   round1: 0 pins over
+
+The round put five delay cells on hold misses down to -4.1 ps at FF,
+BUFx4f repeaters on ``place5948/A``, ``place5911/A``, ``place5944/A`` and
+``place5931/A`` (232.0 to 206.7 ps at SS, 112.6 to 126.0 um from their
+drivers), AO21x2 for ``_20726_``, and split the partitions' clock leaf
+and one doc-assembler slot gate's leaf (62.9 and 62.1 ps at TT), 14
+instances in all, and routed 23,352 nets again with 0 router violations.
+
+``signoff run`` on the top gives SIGNOFF PASS, 29 checks:
+
+.. code-block:: text
+
+   slew/func/SS   0 pins over; worst u_stream_in.issue_data[81]$_DFF_P_/D 0.1843 ns (at most 0.2)
+   slew/func/TT   0 pins over; worst clkbuf_branch_1/A 0.1776 ns (at most 0.2)
+   slew/func/FF   0 pins over; worst clkbuf_branch_1/A 0.1769 ns (at most 0.2)
+   hold/func/FF   0.005046 ns, u_binarizer.bits[2]$_DFF_P_/QN to u_doc_assembler.gen_slot[7].slot[2]$_DFF_P_/D
+   figures: synth_cells=17363 cell_area_um2=3844.4 wire_length_um=2.4847e+05 power_mw=177.47
+            period_ns=0.937 setup_slack_ns=0.039083 hold_slack_ns=0.005046
+
+9.3 Repeatability
+-----------------
+
+``scripts/checks/compare_builds.sh`` against the build of sections 6.3
+and 7.3 gives:
+
+.. code-block:: text
+
+   gbdt_partition: 1_synth, 2_floorplan, 3_3_place_gp, 3_place, 4_cts: same
+                   5_1_grt: same content, in another order
+                   5_2_route: differs
+   gbdt_cluster:   1_synth, 2_floorplan: same
+                   3_3_place_gp: differs
+
+The partition's global-route databases differ only in the order of six
+clock buffers' connections on VDD and VSS (``clkbuf_macro_0`` to ``_4``
+and ``clkbuf_port5616``); the detailed routing then
+differs, and the partition signs off at setup +43.9 ps and hold +12.8 ps
+against +44.3 ps and +13.5 ps. Its Liberty views differ from the earlier
+build's in 1,449 of 8,993 lines of the SS view, by 0.57 ps at the median
+and up to 6.0 ps (the setup constraint of ``bcast_data[248]``). The top's
+timing-driven global placement reads those views, so the top differs from
+global placement on: this build's tree has two gate branches where the
+earlier one had none, its base top meets 0.909 ns where the earlier one
+missed it by 1.9 ps before the ECO round, and its round changed no
+instance where the earlier one changed 55. The builds of commit 16360c7
+on other machines, whose trees had gate branches, fit this: a partition
+routed otherwise gives other views, and the top's tree follows them.
+
+The stage keys of the two builds differ from the partition's floorplan
+on, because the synthesized netlist names its source files by their path
+in the clone; the netlists and every stage up to global routing compare
+equal.
+
+Two probes on this machine bear on the cause. The top's global placement
+run again from the earlier build's ``3_2_place_iop.odb``, once as the
+flow runs it and once with glibc's AVX, AVX2 and FMA code paths turned off
+(``GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-FMA,-AVX``, which left only the
+x86-64-v2 library paths active), gave the earlier build's database both
+times, byte for byte. The partition's detailed routing run
+again on 8 threads from this build's own ``5_1_grt.odb`` gave this
+build's ``5_2_route.odb`` byte for byte (27.5 minutes), while the two
+builds' global-route databases, whose DEF differ only in the order of
+those supply connections and whose routing guides are the same, gave two
+routings. The
+detailed router is therefore repeatable from one database, and what
+differs between the builds lies in the global-route database. Which
+step of the clock-tree or global-route stage connects those buffers in
+another order was not found.
+
+9.4 ECO revision
+----------------
+
+At 0.909 ns, on sign-off's extraction of the base top, the top's round
+finds nothing to repair:
+
+.. code-block:: text
+
+   before  slow  setup WNS    11.0 TNS       0.0  hold WNS   12.9 TNS      0.0  slew   0 over
+   before  fast  setup WNS   208.1 TNS       0.0  hold WNS    5.0 TNS      0.0  slew   0 over, worst clkbuf_branch_1/A 176.9
+   nothing to repair: the routed database is kept as it is
+
+Its touch-up found no pin over its targets (setup +11.3 ps at SS, hold
++5.0 ps at FF), so the ECO top's final database is the base's byte for
+byte (the same SHA-1). ``signoff run`` on the ECO top gives SIGNOFF FAIL
+on the frozen check, which stops with "frozen.start is the final layout
+itself", as it does on the partition, and the levels check is open on the
+partition's verdict; the other 28 checks pass (setup +11.1 ps at SS, hold
++5.0 ps at FF, 180.99 mW). The ECO revision's own checks pass: flat timing
+at 0.909 ns gives setup +0.2 ps at SS and hold +4.2 ps at FF, and the
+change count 0 of 29,333 partition and 0 of 27,087 top instances, no
+macro moved.
+
+Commit 00d3404 lists the ECO top's frozen check as a 'tool:' row in
+signoff/pending, with the own change check in its place. The row holds
+only while the round changes nothing: on a build whose base top misses
+0.909 ns, as the earlier build's did, the round changes the top, the
+check runs, and nothing fails under the row.
+
+9.5 Sign-off at commit 00d3404
+------------------------------
+
+``make signoff`` of commit 00d3404 then ran in the same clone and build
+folder, from 17:00 to 18:03, beside a second build from an empty folder
+in another clone. Every stage was current, so it rebuilt nothing: it
+wrote the views of both levels and revisions again, with the same
+content, and ran every sign-off and own check. It exited 0:
+
+.. code-block:: text
+
+   gbdt_partition: SIGNOFF PASS gbdt_partition: 28 passed
+   gbdt_cluster: SIGNOFF PASS gbdt_cluster: 29 passed
+   gbdt_partition_eco: SIGNOFF OPEN gbdt_partition_eco (not signed off): 28 passed; open: frozen
+   gbdt_cluster_eco: SIGNOFF OPEN gbdt_cluster_eco (not signed off): 28 passed; open: frozen, levels
+   exit 0
+
+The own checks of both revisions, ``make handoff-sdc
+handoff-sdc-selftest`` and ``make views-check views-check-selftest``
+passed again with the figures of sections 9.2 and 9.4. The views are
+within 1.95 ps of setup and 1.61 ps of hold of their databases at every
+port, at both levels and revisions.
+
+10 State
+========
+
+Release 1.3 is the build of section 9. Its partition is signed off
+(setup +43.9 ps at SS, hold +12.8 ps at FF), and the partition's ECO
+revision is open on the frozen 'tool:' row only. Its top is signed off
+(29 checks, setup +39.1 ps at SS, hold +5.0 ps at FF, 177.47 mW), with
+two fed gate branches whose inputs read at most 0.1776 ns. The ECO top at
+0.909 ns is the base's database; it is open on its frozen 'tool:' row
+and on the levels check, and passes the other 28 checks. The own checks
+of both revisions, the hand-off SDCs and ``make views-check`` pass.
+``make signoff`` of commit 8e177c6 from an empty build folder exited 1 on
+the ECO top's frozen check alone; ``make signoff`` of commit 00d3404,
+which lists that check, exited 0 on the same build folder with every
+stage current.
+
+The layout is not the same from one build to the next (section 9.3), so
+a build elsewhere is judged on its own figures. Where its base top misses
+0.909 ns, the ECO round changes the top and the row of section 9.4 no
+longer holds.

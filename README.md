@@ -13,7 +13,7 @@ and 1.100 GHz (timing ECO revision).
 ![Routed cluster](runs/gbdt_cluster_route.png)
 
 The picture shows the routed top (`make top-final-image` on the release
-1.3 build of commit e9dfcbc): four partitions around the spine, the
+1.3 build of commit 8e177c6): four partitions around the spine, the
 border tables at the west end, the ID FIFO register file at the east end, the monitor keep-out
 (red) and its M7 corridor to the south edge (orange).
 
@@ -22,137 +22,121 @@ border tables at the west end, the ID FIFO register file at the east end, the mo
 The RTL at the head of this repository is that of commit a7e164e. Its
 layout, release 1.3, is signed off at the base revision at both levels:
 `gbdt_partition` and `gbdt_cluster` give **SIGNOFF PASS** at 1.067 GHz.
-The ECO revision at 1.100 GHz meets every check of the sign-off command
-at both levels but one: its partition stays open on the frozen 'tool:'
-row, as in every release, and its top's levels check follows that
-verdict.
-
-Commit a7e164e changed stream_in and stream_out after release 1.2. A beat
-that either stream port takes at the `clk` edge at which the core reset's
-delay chain first samples `rst_n` low met a low `s_axis_tready` or
-`m_axis_tvalid`, so it is now voided in the next cycle. The bench's
-core_reset test offers table beats as `rst_n` falls, from a source that
-holds them or withdraws them; it fails on the RTL of c1cbe6e
-(TABLE_DROPPED read 2 for 1 and 1 for 0 in 36 of 60 cases, and 12
-withdrawn words were written) and passes on a7e164e. No test shows the
-stream_out half of the mend, since the core reset clears DOCS_OUT a few
-cycles after the miscount.
+The ECO revision at 1.100 GHz passes every check of the sign-off command
+at both levels but the frozen check, which signoff 1.6d does not run on
+an ECO round that changes nothing ('tool:' rows in signoff/pending), and
+the top's levels check, which follows the partition's open verdict.
 
 ### Release 1.3 build
 
-The build is one clone on this machine (record "Release 1.3 build",
-sections 6 to 8). The partition was built from an empty build folder by
-`make partition-final partition-views` at commit 16360c7, and the top up
-to detailed routing by `make signoff` at commit b4ccce4. The top's
-touch-up stage and everything after it ran at commit e9dfcbc (`make
-top-final top-views`, then `make signoff`), with every earlier stage
-current; during that run the checkout moved to commit a55cf32, which
-changed only signoff/pending and documents. The partition's flow and the
-top's flow up to routing are the same at all three commits. A second
-clone of commit 9f188c3, built from an empty build folder, gave the same partition through its final
-database and the same top through global routing
-(`scripts/checks/compare_builds.sh`).
+`make signoff` of commit 8e177c6 built both levels and both revisions in
+a fresh clone from an empty build folder, from 13:13 to 16:43 (record
+"Release 1.3 build", section 9). It exited 1 on one step only: the ECO
+top's sign-off, whose frozen check stopped with "frozen.start is the
+final layout itself", since this build's base top already meets
+0.909 ns and the ECO round changed nothing. Commit 00d3404 lists that
+item as a 'tool:' row, as the partition's has been since release 1.0.
+`make signoff` of commit 00d3404 then ran in the same build folder, with
+every stage current, so that it rebuilt nothing and ran only the views,
+the sign-off runs and the project's own checks. It exited 0, from 17:00
+to 18:03, with the verdicts below. The figures are those of this build.
 
 - Partition `gbdt_partition`: **SIGNOFF PASS** (28 checks), setup
-  +44.3 ps at SS, hold +13.5 ps at FF, 38.4 mW, cell area 4,071.9 um2.
+  +43.9 ps at SS, hold +12.8 ps at FF, 38.4 mW, cell area 4,071.9 um2,
+  clock slew at most 22.9 ps at TT, drop 0.44%.
 - Partition `gbdt_partition_eco` at 0.909 ns: SIGNOFF OPEN on the frozen
-  'tool:' row only (tried again on this build with signoff 1.6d), setup
-  +16.3 ps at SS, hold +13.5 ps at FF, 39.1 mW.
-- Top `gbdt_cluster`: **SIGNOFF PASS** (29 checks), setup +20.8 ps at SS,
-  hold +6.8 ps at FF, 177.4 mW, cell area 3,827.4 um2 (now recorded),
-  clock slew at most 39.3 ps at TT, drop 1.85%. The run in `make signoff`
-  failed only on the pending rows of the previous build of the top, under
-  which nothing failed any more; with those rows removed (commit 90e2869),
-  `signoff run signoff/gbdt_cluster.toml` on the same build gives SIGNOFF
-  PASS.
-- Top `gbdt_cluster_eco` at 0.909 ns: SIGNOFF OPEN on the levels check
-  only, which follows the ECO partition's open verdict; the other 29
-  checks pass, the frozen check, DRC, LVS, equivalence and gate-level
-  simulation among them. Setup +5.5 ps at SS, hold +7.6 ps at FF,
-  181.0 mW, clock slew at most 42.9 ps at TT, drop 1.90%. Its round
-  changed 55 of 26,911 instances (0.20%) and routed every signal net
-  again.
-- `make handoff-sdc handoff-sdc-selftest` and `make views-check
-  views-check-selftest` pass: every Liberty view of both levels and both
-  revisions is within 3 ps of its routed database at every port (at most
-  1.96 ps of setup and 1.74 ps of hold off).
-- The ECO revision's own checks (`make signoff-own-eco`) pass: the scan
-  flush, flat timing at 0.909 ns (setup +1.5 ps at SS, hold +9.6 ps at
-  FF), the counts (SLVT 5.21% and 2.97%) and the change count (0 of
-  29,333 partition instances, 55 of 26,911 top instances, no macro
-  moved).
-- `signoff run --release` gives SIGNOFF PASS on both levels of the base
-  revision of this build (28 checks for the partition, 29 for the top,
-  the top's with the rows of commit 90e2869 removed).
-- `signoff run --record` on both tops of this build wrote their figures
-  to runs/signoff.csv: the base top's (SIGNOFF PASS, 28 checks) and the
-  ECO top's (SIGNOFF OPEN on levels only, 28 checks; cell area 3,832.35
-  um2, setup +5.46 ps, hold +7.64 ps, 180.95 mW).
-- `make signoff` itself exited with status 1 on this build, because its
-  run of the top's sign-off failed on the stale pending rows above; every
-  other step of it exited 0. No `make signoff` from an empty build folder
-  at one commit has exited 0 since release 1.0.
+  'tool:' row only; setup +15.9 ps at SS, hold +12.8 ps at FF, 39.1 mW.
+  Its round finds nothing to repair.
+- Top `gbdt_cluster`: **SIGNOFF PASS** (29 checks), setup +39.1 ps at SS,
+  hold +5.0 ps at FF, 177.5 mW, cell area 3,844.4 um2, clock slew at
+  most 41.5 ps at TT, drop 1.13% on VDD and 1.85% on VSS.
+- Top `gbdt_cluster_eco` at 0.909 ns: SIGNOFF OPEN on the frozen 'tool:'
+  row and on the levels check; the other 28 checks pass, DRC, LVS,
+  equivalence and gate-level simulation among them. The base top meets
+  0.909 ns (setup +11.1 ps at SS, hold +5.0 ps at FF, 181.0 mW), so the
+  round changed no instance and the revision's database is the base's
+  byte for byte.
 - The base's own checks (`make signoff-own`) pass: the scan flush (36
   chains), the isolation proof at both levels, `own-xcheck`,
   `own-reset-window` (17,506 trials, none mixed), flat timing (setup
-  +15.9 ps at SS, hold +7.0 ps at FF), the counts (110,868 placed cells,
-  132,166 routed, 3,580 hold buffers a partition and 2,601 at the top,
-  SLVT 5.21% in the partition and 2.93% at the top) and the floorplan
+  +28.2 ps at SS, hold +4.2 ps at FF), the counts (110,896 placed cells,
+  132,342 routed, 3,580 hold buffers a partition and 2,727 at the top,
+  SLVT 5.21% in the partition and 2.89% at the top) and the floorplan
   check.
+- The ECO revision's own checks (`make signoff-own-eco`) pass: the scan
+  flush, flat timing at 0.909 ns (setup +0.2 ps at SS, hold +4.2 ps at
+  FF), the counts and the change count (0 of 29,333 partition instances
+  and 0 of 27,087 top instances changed, no macro moved).
+- `make handoff-sdc handoff-sdc-selftest` and `make views-check
+  views-check-selftest` pass: every Liberty view of both levels and both
+  revisions is within 3 ps of its routed database at every port (at most
+  1.95 ps of setup and 1.61 ps of hold off).
+- runs/signoff.csv holds the figures recorded on the previous build of
+  this release (record "Release 1.3 build", sections 7.3 and 7.4). This
+  build's figures lie within the record check's 2% of them; the top's
+  setup slack, +39.1 ps against +20.75 ps, by 18.3 ps of the 18.7 ps
+  that 2% of the period allows.
 
-The table gives release 1.3's targets against its measured figures, all
-from the build above (partition built at 16360c7, top at b4ccce4 and
-e9dfcbc) unless stated; "sign-off" is `signoff run` in that build.
+The top's clock tree in this build has two gate branches,
+`clkbuf_branch_0` and `clkbuf_branch_1`, each fed by a BUFx16f
+(`clkbuf_branch_feed_0` and `_1`) beside the trunk repeater at the west
+edge, 130 and 225 um from its branch. Sign-off reads
+`clkbuf_branch_1/A` at 0.1776 ns at TT and 0.1769 ns at FF, the worst
+pins there, and at SS no pin is over 0.1843 ns, against the Liberty limit
+of 0.2 ns. The touch-up stage needed one round (four repeaters, five
+delay cells, one stronger cell, two split clock leaves, every signal net
+routed again) and ended with no pin over.
+
+The table gives release 1.3's targets against this build's figures;
+"sign-off" is `signoff run` in `make signoff` of commit 8e177c6.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, base, partition | 0.937 ns at SS, 5% OCV | setup +44.3 ps SS, hold +13.5 ps FF (SIGNOFF PASS) | sign-off in `make signoff` at e9dfcbc |
-| Core clock, base, top | 0.937 ns at SS, 5% OCV | setup +20.8 ps SS, hold +6.8 ps FF (SIGNOFF PASS) | sign-off at 90e2869 on the e9dfcbc build |
-| Core clock, ECO, partition | 0.909 ns at SS, 5% OCV | setup +16.3 ps SS, hold +13.5 ps FF (SIGNOFF OPEN: frozen, 'tool:' row) | sign-off in `make signoff` at e9dfcbc |
-| Core clock, ECO, top | 0.909 ns at SS, 5% OCV | setup +5.5 ps SS, hold +7.6 ps FF (SIGNOFF OPEN: levels) | sign-off in `make signoff` at e9dfcbc |
-| ECO changes | at most 3% of a level's instances | partition 0 of 29,333; top 55 of 26,911 (0.20%), no macro moved | own ECO change check in `make signoff` at e9dfcbc |
-| Flat timing across the hierarchy | met | base setup +15.9 ps SS, hold +7.0 ps FF; ECO +1.5 ps and +9.6 ps | own checks in `make signoff` at e9dfcbc |
+| Core clock, base, partition | 0.937 ns at SS, 5% OCV | setup +43.9 ps SS, hold +12.8 ps FF (SIGNOFF PASS) | sign-off |
+| Core clock, base, top | 0.937 ns at SS, 5% OCV | setup +39.1 ps SS, hold +5.0 ps FF (SIGNOFF PASS) | sign-off |
+| Core clock, ECO, partition | 0.909 ns at SS, 5% OCV | setup +15.9 ps SS, hold +12.8 ps FF (SIGNOFF OPEN: frozen, 'tool:' row) | sign-off |
+| Core clock, ECO, top | 0.909 ns at SS, 5% OCV | setup +11.1 ps SS, hold +5.0 ps FF (SIGNOFF OPEN: frozen, 'tool:' row; levels) | sign-off at 00d3404 |
+| ECO changes | at most 3% of a level's instances | 0 of 29,333 partition and 0 of 27,087 top instances, no macro moved | own ECO change check |
+| Flat timing across the hierarchy | met | base setup +28.2 ps SS, hold +4.2 ps FF; ECO +0.2 ps and +4.2 ps | own checks |
 | Batch time, one partition | at most 160 cycles | 129 (workload) | sign-off bench |
-| Cells, all levels | about 108,000 as placed | 110,868 placed (4 x 22,842 + 19,500); 132,166 routed, of which 4 x 3,580 + 2,601 hold buffers | own cell count |
-| SLVT share | at most 25% base, 28% ECO | partition 5.21%, top 2.93%, routed | own cell count |
+| Cells, all levels | about 108,000 as placed | 110,896 placed (4 x 22,842 + 19,528); 132,342 routed, of which 4 x 3,580 + 2,727 hold buffers | own cell count |
+| SLVT share | at most 25% base, 28% ECO | partition 5.21%, top 2.89%, routed | own cell count |
 | Partition utilization | 48% | 48.0% | own floorplan check |
 | Channels between partitions | at most 10 um | 9.93 um | own floorplan check |
 | Static IR drop, partition | at most 0.6% | 0.44% (0.45% at the ECO clock) | sign-off |
-| Static IR drop, top | at most 2.4% | 1.59% VDD, 1.85% VSS (1.64% and 1.90% at the ECO clock) | sign-off |
-| Clock slew at TT | at most 60 ps | partition 23.0 ps, top 39.3 ps (42.9 ps ECO) | sign-off |
-| Power at 0.937 ns | estimate | 38.4 mW a partition, 177.4 mW cluster (181.0 mW at 0.909 ns) | sign-off |
+| Static IR drop, top | at most 2.4% | 1.13% VDD, 1.85% VSS (1.16% and 1.89% at the ECO clock) | sign-off |
+| Clock slew at TT | at most 60 ps | partition 22.9 ps, top 41.5 ps | sign-off |
+| Power at 0.937 ns | estimate | 38.4 mW a partition, 177.5 mW cluster (181.0 mW at 0.909 ns) | sign-off |
 | DRC, LVS, routing | clean | clean at both levels and both revisions | sign-off |
 | Coverage | 90% lines and branches | cluster 100% lines, 99.4% branches; partition 100%, 99.3% | sign-off |
 | Mutants | 85% all, 70% control | cluster 100% and 90%; partition 96.7% and 85% | sign-off |
-| Views against the routed database | within 3 ps at every port | within 1.96 ps at both levels and revisions | `make views-check` in `make signoff` at e9dfcbc |
+| Views against the routed database | within 3 ps at every port | within 1.95 ps at both levels and revisions | `make views-check` |
 
-The touch-up stage (`flow/common/touchup_routed.tcl`, specification
-section 9) mends, on sign-off's extraction of the routed top, hold below
-5 ps by delay cells, setup by faster cells in place of hold buffers, a
-data pin's slew from a long wire by a repeater halfway along it, and other
-slew by stronger drivers or a split clock leaf, in that order within a
-round, and routes every signal net again after each round. On this build
-it ended its second round with no pin over (record "Release 1.3 build",
-section 7.3).
+### Open
 
-The top's clock tree in this build has no gate branch. Builds of commit
-16360c7 on other machines made gate branches whose inputs failed the slew
-limit (`clkbuf_branch_0/A` and `clkbuf_branch_2/A`, 0.222 and 0.239 ns at
-SS). From commit b4ccce4 a branch more than 30 um from its tap's driver
-gets a BUFx16f feeder beside that driver. The feeders are exercised only
-on a top built at commit 16360c7 on the early abstract of the partition,
-whose branches lay 158.5 and 183.0 um from that driver: fed, their inputs
-read 120.9 and 154.9 ps at SS on placement parasitics, against 249.0 and
-257.2 ps unfed. No routed top with gate branches has been signed off, and
-what makes other machines build another tree was not found.
+- The layout is not the same from one build to the next. Two builds of
+  the same partition flow on this machine gave the same partition through
+  global routing, but for the order of six clock buffers' supply
+  connections, and another detailed routing (record "Release 1.3 build",
+  section 9.3); the detailed router gives the same routing again from one
+  database. The partition's views then differ by 0.6 ps at the median and
+  up to 6 ps, and the top, timed against them, is placed and clocked
+  otherwise from global placement on. An
+  earlier build of this machine had no gate branch and needed the ECO
+  round at the top (55 instances changed); this one has two and needs
+  none. A `make signoff` elsewhere therefore builds its own layout, whose
+  sign-off the build above does not decide. In particular, where the
+  base top misses 0.909 ns the ECO round changes the top, its frozen
+  check runs, and the row `gbdt_cluster_eco:frozen` then fails as a row
+  under which nothing fails.
+- The partition's and the ECO top's frozen checks stand on 'tool:' rows;
+  the project's ECO change check stands in for both.
 
-Release 1.2 is the latest release whose top is laid out and signed off:
-its base revision gives SIGNOFF PASS at both levels at 1.067 GHz, with
-the RTL of commit c1cbe6e, and its ECO revision SIGNOFF OPEN at both
-levels on the partition's frozen 'tool:' row only. Its status, and those
-of releases 1.1 and 1.0 with their table of targets, stand in the record
-"Earlier releases". Release 1.1 stays buildable from commit 9802b5c and
-release 1.0 from commit 2aa583d.
+Release 1.2 is the latest earlier release whose top is laid out and
+signed off, with the RTL of commit c1cbe6e. Its status, and those of
+releases 1.1 and 1.0, stand in the record "Earlier releases". Release
+1.1 stays buildable from commit 9802b5c and release 1.0 from commit
+2aa583d.
 
 ## Required tools
 

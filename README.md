@@ -157,8 +157,10 @@ synthesis, floorplan and global placement, failing on an unconstrained
 endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply; `signoff run --early` on the placed partition and on the top's
 synthesized netlist; and the floorplan check with its fault self-test on
-the placed top. It passed in 34 minutes at commit 51e51b0, in a fresh
-clone with an empty HOME, beside the release 1.3 build's sign-off runs,
+the placed top. It passed in 34 minutes at commit 5dbfc81, in a fresh
+clone with an empty HOME, beside a release 1.3 build from an empty folder
+and sign-off runs, in 34 minutes at commit 51e51b0, beside the release
+1.3 build's sign-off runs,
 in 32 minutes at commit c4e2942, beside the release 1.3 build's own
 checks, and
 took 22 minutes at commit 4bb0546, in a fresh clone

@@ -910,6 +910,13 @@ passed again with the figures of sections 9.2 and 9.4. The views are
 within 1.95 ps of setup and 1.61 ps of hold of their databases at every
 port, at both levels and revisions.
 
+``signoff run --record`` at commit 00d3404 on this build, one
+configuration at a time, wrote the figures of all four to
+runs/signoff.csv: SIGNOFF PASS on both base levels, SIGNOFF OPEN on the
+partition's ECO revision (frozen) and on the ECO top (frozen, levels). The
+top's recorded setup slack moves from +20.75 ps to +39.08 ps, its cell
+area from 3,827.37 to 3,844.44 um2.
+
 10 State
 ========
 

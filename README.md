@@ -71,11 +71,9 @@ to 18:03, with the verdicts below. The figures are those of this build.
   views-check-selftest` pass: every Liberty view of both levels and both
   revisions is within 3 ps of its routed database at every port (at most
   1.95 ps of setup and 1.61 ps of hold off).
-- runs/signoff.csv holds the figures recorded on the previous build of
-  this release (record "Release 1.3 build", sections 7.3 and 7.4). This
-  build's figures lie within the record check's 2% of them; the top's
-  setup slack, +39.1 ps against +20.75 ps, by 18.3 ps of the 18.7 ps
-  that 2% of the period allows.
+- `signoff run --record` on this build, at commit 00d3404, wrote the
+  figures of all four configurations to runs/signoff.csv (base levels
+  SIGNOFF PASS; ECO levels SIGNOFF OPEN on the rows above).
 
 The top's clock tree in this build has two gate branches,
 `clkbuf_branch_0` and `clkbuf_branch_1`, each fed by a BUFx16f

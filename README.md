@@ -40,6 +40,12 @@ item as a 'tool:' row, as the partition's has been since release 1.0.
 every stage current, so that it rebuilt nothing and ran only the views,
 the sign-off runs and the project's own checks. It exited 0, from 17:00
 to 18:03, with the verdicts below. The figures are those of this build.
+A second `make signoff` of commit 00d3404, in another fresh clone from an
+empty build folder, exited 0 as well (16:53 to 20:09) with the same four
+verdicts; its partition is the same as this build's at every stage, and
+its top, with the same two gate branches, was routed otherwise (setup
++35.2 ps at SS, hold +5.4 ps at FF, and +7.2 ps and +5.4 ps at 0.909 ns,
+where its ECO round again changed nothing; record section 9.6).
 
 - Partition `gbdt_partition`: **SIGNOFF PASS** (28 checks), setup
   +43.9 ps at SS, hold +12.8 ps at FF, 38.4 mW, cell area 4,071.9 um2,

@@ -68,8 +68,8 @@ top, 1.3 touch-up e9dfcbc       signed off    a7e164e  n/r     +20.8 ps    0    
 partition, 1.3 repeat 9f188c3   routed        a7e164e  n/r     n/r         n/r  n/r          0         0            release_1_3
 partition, 1.3 build 8e177c6    signed off    a7e164e  n/r     +43.9 ps    0    +12.8 ps FF  0         0            release_1_3
 top, 1.3 build 8e177c6          signed off    a7e164e  n/r     +39.1 ps    0    +5.0 ps FF   0         0            release_1_3
-partition, 1.3 repeat 00d3404  signed off    a7e164e  n/r     +43.9 ps    0    +12.8 ps FF  0         0            release_1_3
-top, 1.3 repeat 00d3404        signed off    a7e164e  n/r     +35.2 ps    0    +5.4 ps FF   0         0            release_1_3
+partition, 1.3 repeat 00d3404   signed off    a7e164e  n/r     +43.9 ps    0    +12.8 ps FF  0         0            release_1_3
+top, 1.3 repeat 00d3404         signed off    a7e164e  n/r     +35.2 ps    0    +5.4 ps FF   0         0            release_1_3
 ==============================  ============  =======  ======  ==========  ===  ===========  ========  ===========  =========================
 
 The first clean rebuilds ran from a fresh checkout of commit 8f889a7, and
